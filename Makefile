@@ -102,11 +102,11 @@ CLOCK_STAGE ?= 6_final
 CLOCK_CORNERS = slow fast typ
 CLOCK_MODES = func shift
 
-.PHONY: backend cts grt route finish gds layout clock-report
+.PHONY: backend cts grt route eco finish gds layout clock-report
 
 # From the placed database to build/heze_cfu/final.odb and final.gds, stage by stage.
 backend:
-	@for stage in cts grt route finish gds layout; do \
+	@for stage in cts grt route eco finish gds layout; do \
 	  $(MAKE) --no-print-directory -f $(ROOT)/Makefile $$stage || exit 1; \
 	done
 
@@ -119,6 +119,12 @@ grt: design-files
 
 route: design-files
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Slew, capacitance and hold repaired on the extracted routed database; it reads 5_3_fillcell.odb and writes
+# 5_route.odb, which the finishing stages read.
+eco: design-files
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair
 
 finish: design-files
 	$(ORFS) do-finish

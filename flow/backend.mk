@@ -25,8 +25,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 
 # TIMING REPAIR
-# Routing and extraction at the corners' RC took 0.07 ns of hold and 0.15 ns of setup from the slack
-# that the repair after the tree had left, so both repairs aim that much higher.
+# Routing and extraction at the corners' RC took up to 0.1 ns of hold and 0.15 ns of setup from the
+# slack that the repairs before routing had left, so they aim higher by about that much. A hold margin
+# of 0.12 ns took 1,493 hold cells instead of 384, most of them on scan paths.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.1
 

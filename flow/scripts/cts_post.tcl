@@ -149,6 +149,11 @@ if {[info exists ::clock_tap_places]} {
 # constraints are read again before any repair.
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
+
+# Routing took about 0.1 ns of hold at the SRAM inputs, where the repair before routing had left just
+# its margin, so the macros' clock pins carry twice the hold uncertainty in the flow alone. The
+# written SDC keeps it for the repair after global routing; sign-off reads the project's own SDC.
+set_clock_uncertainty -hold 0.1 [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "lib_pin_name =~ *_CLK"]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

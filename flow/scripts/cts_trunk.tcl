@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [$db findMaster sg13g2_buf_16]
-set gate_buffer_master [$db findMaster sg13g2_buf_8]
+# The gate buffers drive the long wire from the gate to the root of its tree.
+set gate_buffer_master [$db findMaster sg13g2_buf_16]
 set small_master [$db findMaster sg13g2_buf_4]
 set delay_master [$db findMaster sg13g2_buf_8]
 set longest_segment 750.0
@@ -204,9 +205,11 @@ for {set stage 0} {$stage <= $segments} {incr stage} {
 set hub_net $previous
 
 # GROUPS AND TAPS
-# A group buffer stands at the centre of its taps' bounding box, which keeps its longest branch short. A
-# region without a mouth then has its tap moved to the point of the region nearest its group, so that
-# the rest of the way to the region's tree is driven by the tap's own buffer.
+# A group buffer stands halfway up its taps, which keeps its longest branch short. The left and right
+# groups stand on the line of the channel mouths, since a branch from inside a channel to another region
+# of the column has to go round a macro. A region without a mouth then has its tap moved to the point of
+# the region nearest its group, so that the rest of the way to the region's tree is driven by the tap's
+# own buffer.
 set columns {}
 foreach column {left centre right} {
   set xs {}
@@ -217,8 +220,9 @@ foreach column {left centre right} {
       lappend ys [lindex $tap 1 1]
     }
   }
-  dict set columns $column [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
-    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+  set x [dict get [dict create left $left_edge right $right_edge \
+    centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]] $column]
+  dict set columns $column [list $x [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
 }
 set inset 10.0
 foreach region $regions {
@@ -335,8 +339,7 @@ foreach inst [$block getInsts] {
   foreach part $order {
     lassign $part region iterms
     set suffix [expr {$region eq "main" ? "" : "_$region"}]
-    set master [expr {$region eq "main" ? $gate_buffer_master : $trunk_master}]
-    set buffer [add_buffer clock_gate_buffer_$index$suffix $master [micron $x] [micron $y]]
+    set buffer [add_buffer clock_gate_buffer_$index$suffix $gate_buffer_master [micron $x] [micron $y]]
     set net [drive $buffer clock_gate_net_$index$suffix]
     foreach iterm $iterms {
       $iterm disconnect
@@ -344,9 +347,8 @@ foreach inst [$block getInsts] {
     }
     lappend gated_nets [$net getName]
 
-    # A split part reaches its region around a macro, so it gets the strong buffer, behind a small one
-    # that keeps the load on the weak gate output low.
-    if {$region eq "main"} {
+    # The buffers of a split gate sit behind small ones, which keep the load on the weak gate output low.
+    if {[llength $order] == 1} {
       [$buffer findITerm A] connect $gated_net
     } else {
       set small [add_buffer clock_gate_buffer_$index${suffix}_input $small_master [micron $x] [micron $y]]

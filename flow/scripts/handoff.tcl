@@ -24,7 +24,11 @@ if {$corner eq "none"} {
 }
 
 # PARASITICS AND TIMING VIEW
+# The flow's rules give the nominal wires, scaled by 11% towards the slow and the fast corner as the
+# clock report and the ECO stage do.
+set scale [dict get {slow 1.11 fast 0.89 typ 1.0} $corner]
 extract_parasitics -ext_model_file $::env(RCX_RULES) -corner_cnt 1
+adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
 write_spef $views/heze_cfu_$corner.spef
 read_spef $views/heze_cfu_$corner.spef
 

@@ -10,6 +10,17 @@ set_global_routing_layer_adjustment Metal5 0.1
 # Metal5, which cross the channels and the centre column with the least resistance.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
+# REPAIR AFTER GLOBAL ROUTING
+# The routed wires from the read-data registers in the channels to the centre came out over the Liberty
+# limits after routing (343 fF against 300), so the repair keeps 20% clear of them.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+
+# Rebuffering strung 61 sg13g2_buf_1 in a row on a scan input path in one run and then failed on it
+# (-0.41 ns). Taking the chain out again crashes in this session (GlobalRouter::removeNet), so the setup
+# repair here does without rebuffering.
+set ::env(SETUP_MOVE_SEQUENCE) "unbuffer,sizeup,swap,clone,split"
+
 # DIODES AT THE MACROS
 # The SRAM abstract has no antenna values, so the checker sees no gate behind a macro input and no
 # diffusion behind a macro output. Every macro input that logic drives, and every gate that a macro
