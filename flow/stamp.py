@@ -23,14 +23,15 @@ OUTPUTS = {
 SECTIONS = {"FLOORPLAN": "floorplan", "PLACEMENT": "place"}
 
 # Scripts by stage. The checks are not inputs of any stage, nor are the scripts that flow/backend.mk names
-# for the clock tree and routing. A script named nowhere counts for synthesis.
+# for the clock tree and routing, nor those that only the stages after placement run (the ECO repair and
+# the hand-off views). A script named nowhere counts for synthesis.
 SCRIPTS = {
     "synth": ["synth.tcl"],
     "floorplan": ["outline.tcl", "tracks.tcl", "fastroute.tcl", "scan_replace.tcl", "macros.tcl", "pins.tcl",
                   "rows.tcl", "pdn.tcl"],
     "place": ["global_place_post.tcl", "spares.tcl", "scan_chains.tcl", "resize_post.tcl",
               "detail_place_post.tcl"],
-    None: ["check_placed.tcl", "check_floorplan.tcl"],
+    None: ["check_placed.tcl", "check_floorplan.tcl", "check_timing.tcl", "eco_repair.tcl", "handoff.tcl"],
 }
 
 

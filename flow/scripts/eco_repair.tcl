@@ -4,11 +4,12 @@
 # finishing stages read. The repairs before routing see estimated wires only, and the routed wires from the
 # channels to the centre came out longer (runs R05 and P2-i).
 #
-# ECO_STEP = extract writes the parasitics of 5_3_fillcell.odb for each corner in a session of its own, since
-# the extraction rewrites the routed wires into a form that the detailed router then refuses (DRT-1010).
-# ECO_STEP = repair reads them and makes the repair.
+# ECO_STEP = extract writes the parasitics of ECO_INPUT for each corner in a session of its own, since the
+# extraction rewrites the routed wires into a form that the detailed router then refuses (DRT-1010).
+# ECO_STEP = repair reads them and makes the repair. The first round reads 5_3_fillcell.odb; a second round
+# reads the first's 5_route.odb, since rerouting can lengthen a neighbouring net's detour.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -238,6 +239,11 @@ global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
-# The figures after the repair come from a new extraction, after the database is written.
+# The figures after the repair come from a new extraction, after the database is written. The last line of
+# eco_after.txt tells make whether another round is called for.
 extract_corners after $corners
 report_state after
+set status [open $reports/eco_after.txt w]
+puts $status [format "slew %d capacitance %d hold %.4f" [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count] [sta::worst_slack -min]]
+close $status
