@@ -457,6 +457,20 @@ whole core, the macros included, where they join the macros' Metal4 supply pins.
 2.2 um at a 75.6 um pitch join the Metal5 straps and are the block's supply pins. Nothing is drawn on TopMetal2,
 which the chip keeps for its own power. The static drop limit is 3% per rail.
 
+Sign-off levels and routed repair
+---------------------------------
+
+``heze_cfu`` is one level: the block has no partition and no child timing view, and sign-off times the whole
+layout flat in each mode and at each corner. The comparison of flat timing across a hierarchy with the timing of
+its partitions therefore does not apply, and the sign-off command reports its ``levels`` check as not applicable.
+
+The repairs before routing see estimated wires only. Routed wires that leave a channel detour round a macro, and
+a few came out over the Liberty slew and capacitance limits (runs R04 and R05). The flow therefore has an ECO
+stage on the routed database (``make eco``): it extracts the layout at each corner, puts a buffer beside the
+driver of each net at 85% of a limit or more, repairs hold with 0.03 ns of margin, makes any clock-tree buffer
+whose net ends in a slow edge the strongest buffer, and routes the changed nets again. It runs a second round
+when the first leaves a violation.
+
 Spare cells
 -----------
 

@@ -106,6 +106,7 @@ while {[gets $checks line] >= 0} {
 }
 close $checks
 set dbu [$block getDbUnitsPerMicron]
+set prefix [expr {$::env(ECO_INPUT) eq "5_3_fillcell.odb" ? "eco1" : "eco2"}]
 set buffered 0
 dict for {name entry} $long_nets {
   lassign $entry net reason
@@ -120,8 +121,8 @@ dict for {name entry} $long_nets {
     lassign [[$iterm getInst] getLocation] x y
   }
   insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_buffer_$buffered -net_name eco_net_$buffered
-  utl::info FLW 9204 "ECO: eco_buffer_$buffered after [get_full_name $driver] ($reason)"
+    -buffer_name ${prefix}_buffer_$buffered -net_name ${prefix}_net_$buffered
+  utl::info FLW 9204 "ECO: ${prefix}_buffer_$buffered after [get_full_name $driver] ($reason)"
   incr buffered
 }
 
