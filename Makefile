@@ -122,21 +122,15 @@ route: design-files
 
 # Slew, capacitance and hold repaired on the extracted routed database; it reads 5_3_fillcell.odb and writes
 # 5_route.odb, which the finishing stages read.
-# A second round runs when the first leaves a slew or capacitance violation or a hold miss.
+# One round. A second round on the first one's 5_route.odb broke the connectivity of four trunk nets in the
+# detailed route (DRT-0206) in trial P2-j, so what the round leaves is reported, and listed as pending.
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_repair.tcl
 
 eco: design-files
 	rm -f $(FLOW_REPORTS)/eco_after.txt
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract ECO_INPUT=5_3_fillcell.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair ECO_INPUT=5_3_fillcell.odb
-	@read -r _ slews _ caps _ hold < $(FLOW_REPORTS)/eco_after.txt || exit 1; \
-	if [ "$$slews" -eq 0 ] && [ "$$caps" -eq 0 ] && awk "BEGIN {exit !($$hold >= 0)}"; then \
-	  echo "ECO: one round left no violation"; \
-	else \
-	  echo "ECO: $$slews slew and $$caps capacitance violations, hold $$hold ns after one round; second round"; \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_extract ECO_STEP=extract ECO_INPUT=5_route.odb && \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco ECO_STEP=repair ECO_INPUT=5_route.odb; \
-	fi
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair
+	@cat $(FLOW_REPORTS)/eco_after.txt
 
 finish: design-files
 	$(ORFS) do-finish

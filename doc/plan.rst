@@ -467,9 +467,10 @@ its partitions therefore does not apply, and the sign-off command reports its ``
 The repairs before routing see estimated wires only. Routed wires that leave a channel detour round a macro, and
 a few came out over the Liberty slew and capacitance limits (runs R04 and R05). The flow therefore has an ECO
 stage on the routed database (``make eco``): it extracts the layout at each corner, puts a buffer beside the
-driver of each net at 85% of a limit or more, repairs hold with 0.03 ns of margin, makes any clock-tree buffer
-whose net ends in a slow edge the strongest buffer, and routes the changed nets again. It runs a second round
-when the first leaves a violation.
+driver of each net at 75% of a limit or more, repairs hold with 0.03 ns of margin, makes any clock-tree buffer
+whose net ends in a slow edge the strongest buffer, and routes the changed nets again. It runs once: a second
+round on its own result broke the connectivity of trunk nets in the detailed route, so what one round leaves
+is listed as pending.
 
 Spare cells
 -----------

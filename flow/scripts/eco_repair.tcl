@@ -4,12 +4,11 @@
 # finishing stages read. The repairs before routing see estimated wires only, and the routed wires from the
 # channels to the centre came out longer (runs R05 and P2-i).
 #
-# ECO_STEP = extract writes the parasitics of ECO_INPUT for each corner in a session of its own, since the
-# extraction rewrites the routed wires into a form that the detailed router then refuses (DRT-1010).
-# ECO_STEP = repair reads them and makes the repair. The first round reads 5_3_fillcell.odb; a second round
-# reads the first's 5_route.odb, since rerouting can lengthen a neighbouring net's detour.
+# ECO_STEP = extract writes the parasitics of 5_3_fillcell.odb for each corner in a session of its own, since
+# the extraction rewrites the routed wires into a form that the detailed router then refuses (DRT-1010).
+# ECO_STEP = repair reads them and makes the repair.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_INPUT) 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -83,11 +82,13 @@ global_route -start_incremental
 # above the record queue to its loads between the two queue macros (about 1.2 mm for 0.25 mm between the
 # pins, 0.244 pF on an sg13g2_a22oi_1 in run P2-i). repair_design does not see them: it sizes its buffering
 # by straight Steiner trees, and in run P2-j it left every one of them and added buffers whose new wires
-# detoured in turn (setup -0.51 ns). So each net at 85% of a slew or capacitance limit or more gets one
-# sg13g2_buf_4 beside its driver, which then drives the whole detour.
-set limit_share 0.85
+# detoured in turn (setup -0.51 ns). So each net at 75% of a slew or capacitance limit or more gets one
+# sg13g2_buf_4 beside its driver, which then drives the whole detour. At 85%, rerouting round the new
+# buffers pushed a neighbouring net from under that share to 2.52 ns (trial P2-j). The report lists pins
+# by slack, so it must reach well past the SRAM pins with their small limits.
+set limit_share 0.75
 set ::sta_report_default_digits 4
-report_check_types -max_slew -max_capacitance -max_count 400 > $reports/eco_limits.rpt
+report_check_types -max_slew -max_capacitance -max_count 20000 > $reports/eco_limits.rpt
 set section ""
 set long_nets [dict create]
 set checks [open $reports/eco_limits.rpt]
@@ -106,7 +107,6 @@ while {[gets $checks line] >= 0} {
 }
 close $checks
 set dbu [$block getDbUnitsPerMicron]
-set prefix [expr {$::env(ECO_INPUT) eq "5_3_fillcell.odb" ? "eco1" : "eco2"}]
 set buffered 0
 dict for {name entry} $long_nets {
   lassign $entry net reason
@@ -121,8 +121,8 @@ dict for {name entry} $long_nets {
     lassign [[$iterm getInst] getLocation] x y
   }
   insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name ${prefix}_buffer_$buffered -net_name ${prefix}_net_$buffered
-  utl::info FLW 9204 "ECO: ${prefix}_buffer_$buffered after [get_full_name $driver] ($reason)"
+    -buffer_name eco_buffer_$buffered -net_name eco_net_$buffered
+  utl::info FLW 9204 "ECO: eco_buffer_$buffered after [get_full_name $driver] ($reason)"
   incr buffered
 }
 
@@ -240,8 +240,8 @@ global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
-# The figures after the repair come from a new extraction, after the database is written. The last line of
-# eco_after.txt tells make whether another round is called for.
+# The figures after the repair come from a new extraction, after the database is written. eco_after.txt
+# keeps the counts for the run record.
 extract_corners after $corners
 report_state after
 set status [open $reports/eco_after.txt w]
