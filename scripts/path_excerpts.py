@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Short excerpts of the worst setup and hold path of each mode and corner of a sign-off run.
-
-Reads timing/MODE/CORNER/setup.rpt and hold.rpt under the run's folder, picks the path with the least
-slack in each, and writes its start and end, its group, its data path from the launching pin to the end
-point, and its arrival, required time and slack. It stops with an error when a report is missing or
-holds no path that it can read.
-"""
 import argparse
 import pathlib
 import re
@@ -49,7 +42,7 @@ def excerpt(lines):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="worst setup and hold path of each mode and corner of a sign-off run")
     parser.add_argument("run", type=pathlib.Path, help="folder of a sign-off run")
     parser.add_argument("output", type=pathlib.Path)
     parser.add_argument("--title", required=True)

@@ -1,12 +1,5 @@
-# ECO REPAIR ON THE ROUTED DATABASE
-# Reads the routed and filled database, repairs slew, capacitance and hold on the extracted wires, legalises
-# only the new and resized cells, routes the changed nets again and fills. It writes 5_route.odb, which the
-# finishing stages read. The repairs before routing see estimated wires only, and the routed wires from the
-# channels to the centre came out longer (runs R05 and P2-i).
-#
-# ECO_STEP = extract writes the parasitics of 5_3_fillcell.odb for each corner in a session of its own, since
-# the extraction rewrites the routed wires into a form that the detailed router then refuses (DRT-1010).
-# ECO_STEP = repair reads them and makes the repair.
+# The extraction rewrites the routed wires into a form that the detailed router then refuses (DRT-1010), so
+# ECO_STEP = extract writes the parasitics in a session of its own, and ECO_STEP = repair reads them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -209,6 +202,14 @@ foreach net [$block getNets] {
     lappend changed $net
   }
 }
+# The trunk nets carry a non-default rule. Their wires, read back from the database and written again by
+# the detailed router, lost their connections in trial P2-j (five trunk nets partly open at sign-off's
+# extraction), so they are routed again from their guides.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [lsearch -exact $changed $net] < 0} {
+    lappend changed $net
+  }
+}
 set destroyed 0
 foreach net $changed {
   set wire [$net getWire]
@@ -244,6 +245,22 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 # keeps the counts for the run record.
 extract_corners after $corners
 report_state after
+
+# CONNECTIVITY
+# A driver whose loads the extraction reaches only in part is an open in the routed database.
+report_parasitic_annotation -report_unannotated > $reports/eco_annotation.rpt
+set annotation [open $reports/eco_annotation.rpt]
+set partial ""
+while {[gets $annotation line] >= 0} {
+  regexp {^Found (\d+) partially unannotated drivers} $line -> partial
+}
+close $annotation
+if {$partial eq ""} {
+  error "ECO: no count of partially annotated drivers in $reports/eco_annotation.rpt"
+}
+if {$partial > 0} {
+  error "ECO: $partial drivers reach their loads only in part after routing; see $reports/eco_annotation.rpt"
+}
 set status [open $reports/eco_after.txt w]
 puts $status [format "slew %d capacitance %d hold %.4f" [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count] [sta::worst_slack -min]]
