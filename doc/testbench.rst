@@ -263,6 +263,16 @@ cluster record, although their next value is 0 for any start value when a cluste
    * - ``check-scan``, placed netlist
      - pass, 9 chains, 7,167 flops
      - 25 s, nearly all of it the Verilator build
+   * - ``check-xreset``, final netlist of R06
+     - pass, 9 records with ``rec_data[43:42]`` unknown
+     - not timed
+   * - ``check-scan``, final netlist of R06
+     - pass, 9 chains, 7,302 flops
+     - 41 s build
+
+The structural trace in ``check-scan`` follows flop-to-flop nets only. It serves to pick the two flops of
+``check-scan-bad``, and on the final netlist, where hold repair put buffers in the scan paths, it reports short
+chains (0 to 78 flops) and is not used. ``check-scan-bad`` therefore runs on the placed netlist only.
 
 Mutants that no run catches
 ---------------------------

@@ -107,3 +107,12 @@ is standard cells without macros. A dash means the run did not reach that figure
      - 0
      - 0
      - 966,380 (with tree and repair)
+   * - routed repair, make signoff from a clean checkout
+     - R06
+     - GDS, sign-off
+     - +0.010 (sign-off)
+     - 0
+     - +0.064 (fast)
+     - 0
+     - 0
+     - 972,640 (with tree and repair)
