@@ -10,6 +10,7 @@ This note is the specification. What is seen at the ports and registers is in th
 testbench is written from. Figures that come from a run name that run in ``runs/``.
 
 The RTL is frozen at commit 72e9b6c, whose function equals that of commit 6c9d5ba, from which run R05 was built.
+Run R06 was built from the frozen RTL.
 A later RTL change needs a reason from a report, a review or a failing test.
 
 Data flow

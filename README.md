@@ -26,7 +26,7 @@ Measured figures name the run (records in `runs/`) and the commit that made them
 | APB clock | 40 MHz, 0.8 ns uncertainty, asynchronous | met | R06, RTL of 72e9b6c |
 | merge loop slack | at least 0.6 ns | +3.88 ns placed | R02, 6c9d5ba |
 | cells | about 33,000 (ceiling 66,000) | 31,850 logic cells with `FIT_ENGINES` = 1 (33,613 with buffers and ties) | R01, R04 |
-| throughput | cluster interval x engines at most 80 cycles | 68 x 1 = 68 | bench workload run, R05 |
+| throughput | cluster interval x engines at most 80 cycles | 68 x 1 = 68 | bench workload run, R06 |
 | fit engine occupancy | at most 72 cycles for eight strips, two refits | 67 by the schedule, 68 at the ports | R01 |
 | centroid latency | at most 22 cycles | 18 by construction | plan |
 | clock insertion | at most 2.7 ns at every corner | 2.641 ns slow, 1.688 ns typical, 1.152 ns fast (own script, routed) | R06, RTL of 72e9b6c |
