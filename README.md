@@ -77,7 +77,8 @@ The test command, which CI runs from a clean checkout (`.ci/run`):
 It checks that the generated cases are current, runs signoff's lock, design, bench, coverage and mutants checks,
 takes the flow through placement with its checks (placement legality, constraints, floorplan and scan targets,
 timing), runs the checks that must fail on bad inputs, the early sign-off run on the placed database, the
-four-state reset simulation and the scan shift simulation. It took 12 minutes from a clean checkout at commit
+four-state reset simulation and the scan shift simulation. It took 16 minutes from a clean checkout at commit b4f0c5d,
+beside a flow run on the same machine, and 12 minutes alone at commit
 72e9b6c. The flow stages are also targets of their own: `make synth`, `make floorplan`, `make place`, then
 `make backend` (clock tree, global and detailed route, the ECO repair on the routed database, GDS, copied to
 `build/heze_cfu/final.odb` and `final.gds`), `make clock-report` and `make handoff`. `make signoff` runs all of
