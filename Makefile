@@ -266,5 +266,7 @@ signoff: place backend handoff
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile final-netlist
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-scan SCAN_NETLIST=$(FINAL_COPY)/final.v \
 	  SCAN_CHAINS=$(FINAL_COPY)/scan_chains.txt
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-scan-bad SCAN_NETLIST=$(FINAL_COPY)/final.v \
+	  SCAN_CHAINS=$(FINAL_COPY)/scan_chains.txt
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-xreset XRESET_NETLIST=$(FINAL_COPY)/final.v
 	cd $(ROOT) && signoff run signoff/heze_cfu.toml -j $(NUM_CORES)

@@ -270,9 +270,10 @@ cluster record, although their next value is 0 for any start value when a cluste
      - pass, 9 chains, 7,302 flops
      - 41 s build
 
-The structural trace in ``check-scan`` follows flop-to-flop nets only. It serves to pick the two flops of
-``check-scan-bad``, and on the final netlist, where hold repair put buffers in the scan paths, it reports short
-chains (0 to 78 flops) and is not used. ``check-scan-bad`` therefore runs on the placed netlist only.
+The structural trace in ``check-scan`` picks the two flops of ``check-scan-bad``. It follows buffers and the
+hold delay cells that the repairs put in the scan paths, so it traces all 7,302 flops of the final netlist of R06
+too, and ``make signoff`` runs ``check-scan-bad`` on the final netlist as well. On that netlist the bad input was
+detected (2 of 9 chains fail) and the good one passed.
 
 Mutants that no run catches
 ---------------------------

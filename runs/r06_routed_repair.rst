@@ -132,6 +132,6 @@ The worst setup and hold path of each mode and corner are in ``r06_paths.txt``.
 The project's own checks on this run: the floorplan script passed every item, with the farthest cell 94.6 um from
 a spare cell. The clock script passed at every corner in both modes. ``make check-scan`` shifted all nine chains
 (7,302 flops) exactly on the final netlist. Its structural trace, which serves only to pick the flops of the
-bad-input case, stops at the buffers that hold repair put in the scan paths and printed short chain lengths; the
-simulation is the check. ``make check-xreset`` saw no unknown control output after reset and warned, as in R05,
+bad-input case, stopped at the hold delay cells in the scan paths and printed short chain lengths. The trace now
+follows those cells, and ``check-scan-bad`` on this run's final netlist failed as it must (2 of 9 chains). ``make check-xreset`` saw no unknown control output after reset and warned, as in R05,
 on 9 record words with unknown bits from a dispatcher data flop without reset.

@@ -64,7 +64,8 @@ def read_netlist(path):
     return cells
 
 
-# Follows each chain from its scan_in port through buffers and scan flops, for the diagnosis and for the swap.
+# Follows each chain from its scan_in port through buffers, hold delay cells and scan flops, for the diagnosis
+# and for the swap.
 def trace_chains(cells, count):
     loads = {}
     for name, (cell, pins) in cells.items():
@@ -76,7 +77,7 @@ def trace_chains(cells, count):
             cell = cells[name][0]
             if cell.startswith("sg13g2_sdf") and pin == "SCD":
                 return name
-            if cell.startswith("sg13g2_buf") and pin == "A" and name not in seen:
+            if cell.startswith(("sg13g2_buf", "sg13g2_dlygate")) and pin == "A" and name not in seen:
                 seen.add(name)
                 found = next_flop(cells[name][1]["X"], seen)
                 if found:
