@@ -135,3 +135,7 @@ a spare cell. The clock script passed at every corner in both modes. ``make chec
 bad-input case, stopped at the hold delay cells in the scan paths and printed short chain lengths. The trace now
 follows those cells, and ``check-scan-bad`` on this run's final netlist failed as it must (2 of 9 chains). ``make check-xreset`` saw no unknown control output after reset and warned, as in R05,
 on 9 record words with unknown bits from a dispatcher data flop without reset.
+
+A second ``make signoff`` ran without a break in another fresh clone at commit b4f0c5d (4 threads, 2 hours 2
+minutes). It ended ``SIGNOFF PASS heze_cfu: 29 passed`` with the same figures (setup +0.00998 ns, hold
++0.064413 ns, 37.493 mW), and its ``record`` check found them equal to those of ``runs/signoff.csv``.

@@ -57,9 +57,9 @@ for both modes, the flow through placement with its checks, the designed clock t
 DRC marker, the repair on the routed database, the full sign-off, and the hand-off views (`make handoff`, with
 parasitics scaled to each corner and a timing view written in a session of its own for each corner).
 
-Open: the metal-only revision. `make signoff` has run from a clean checkout once, in two parts: the ECO stage of
-its first commit left trunk nets open, and the run went on from the routed database at the commit that mended
-it (record R06). The DRC run leaves out the density rules. Known weaknesses are listed in `doc/testbench.rst` and
+Open: the metal-only revision. The DRC run leaves out the density rules. `make signoff` also ran without a break
+from a clean checkout at commit b4f0c5d in 2 hours 2 minutes at 4 threads, and gave SIGNOFF PASS with R06's
+figures (record R06). Known weaknesses are listed in `doc/testbench.rst` and
 in the run records.
 
 ## Tools
