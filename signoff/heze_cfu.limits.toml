@@ -73,3 +73,10 @@ load_ff = 20.0
 figure = "engine_cycles_per_cluster"
 value = "bench_cluster_interval * bench_fit_engines"
 max = 80.0
+
+# OUTLINE
+# The frozen floorplan: a 1.6:1 rectangle at 52% starting utilization, 2086.56 x 1304.10 um.
+[[goal]]
+figure = "die_area_um2"
+min = 2720000.0
+max = 2722000.0

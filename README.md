@@ -32,7 +32,7 @@ Measured figures name the run (records in `runs/`) and the commit that made them
 | clock insertion | at most 2.7 ns at every corner | 2.641 ns slow, 1.688 ns typical, 1.152 ns fast (own script, routed) | R06, RTL of 72e9b6c |
 | clock skew | at most 0.6 ns over every flop and macro clock pin | 0.384 ns slow, 0.249 ns typical, 0.163 ns fast (own script) | R06, RTL of 72e9b6c |
 | port registers | within 0.3 ns of the mean arrival | within 0.098 ns | R06, RTL of 72e9b6c |
-| outline | 1.6:1, 52% starting utilization | 2086.56 x 1304.10 um die (2.72 mm2), 1.6, 0.5200 | R02, R04 |
+| outline | 1.6:1, 52% starting utilization; frozen die area 2,720,000 to 2,722,000 um2 (goal `die_area_um2`) | 2086.56 x 1304.10 um die (2,721,083 um2), 1.6, 0.5200 | R02, R04; die area 2,721,083 um2 read by sign-off in R06 |
 | pin edges | hits top, records right, trigger and APB left, clk at the lower-left corner | as specified, clk 15.1 um from the corner | R02 (`make check-floorplan`) |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified | R06 |
 | IR drop | at most 3% per rail | 0.094% at 37.5 mW (sign-off) | R06, RTL of 72e9b6c |
