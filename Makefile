@@ -32,7 +32,7 @@ STAMP = python3 $(ROOT)/flow/stamp.py --root $(ROOT) --results $(FLOW_RESULTS) -
 
 CHECKED_MODES = flow func shift
 
-.PHONY: synth floorplan place check-place check-floorplan check-timing test-check-floorplan early ci clean-flow \
+.PHONY: synth floorplan place check-place check-floorplan check-timing check-timing-routed test-check-floorplan early ci clean-flow \
   design-files
 
 design-files:
@@ -69,6 +69,12 @@ check-place:
 # Setup slack at the slow corner with ideal clocks, and the cluster former's merge loop.
 check-timing:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/check_timing.tcl RUN_LOG_NAME_STEM=3_check_timing
+
+# The same on the routed database after the ECO stage, with that stage's slow-corner extraction.
+check-timing-routed:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/check_timing.tcl RUN_LOG_NAME_STEM=5_check_timing \
+	  CHECK_DB=$(FLOW_RESULTS)/5_route.odb CHECK_SDC=$(FLOW_RESULTS)/5_route.sdc \
+	  CHECK_SPEF=$(FLOW_WORK)/objects/ihp-sg13g2/heze_cfu/base/eco_after_slow.spef
 
 CHECK_LOG ?= 3_check_floorplan
 check-floorplan:
@@ -195,13 +201,26 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
 .PHONY: test cases-check function
 
-test: cases-check function ci check-xreset check-xreset-bad placed-netlist check-scan check-scan-bad
+test: cases-check function eco-function ci check-xreset check-xreset-bad placed-netlist check-scan check-scan-bad
 
 cases-check:
 	cd $(ROOT) && python3 model/gen_cases.py --check
 
 function:
 	cd $(ROOT) && signoff run signoff/heze_cfu.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/function -j $(NUM_CORES)
+
+# DETOURS
+# Routed length against the Steiner length of each two- and three-pin net of a routed database.
+DETOUR_DB ?= $(FLOW_RESULTS)/5_route.odb
+DETOUR_WORK = $(FLOW_WORK)/detours
+
+.PHONY: detour-report
+
+detour-report:
+	mkdir -p $(DETOUR_WORK)
+	cd $(DETOUR_WORK) && DETOUR_DB=$(DETOUR_DB) DETOUR_NETS=nets.tsv DETOUR_DEF=routed.def \
+	  openroad -threads 1 -no_init -exit $(ROOT)/scripts/detour_report.tcl > detour_report.log 2>&1
+	python3 $(ROOT)/scripts/detour_report.py $(DETOUR_WORK)/routed.def $(DETOUR_WORK)/nets.tsv | tee $(DETOUR_WORK)/detours.txt
 
 # PICTURES
 # runs/layout.png is made by this target from the placed database.
@@ -219,25 +238,56 @@ placed-picture:
 	$(PYTHON_EXE) $(ROOT)/scripts/placed_picture.py $(PICTURE_WORK)/3_place.def $(ROOT)/runs/layout.png $(LEF_FILES) --width 800
 
 # HAND-OFF VIEWS
-# GDS, LEF, netlist and SDC from the final database, then parasitics and a Liberty view for each corner, each
-# corner in a session of its own.
-HANDOFF_VIEWS = $(HANDOFF)/views
+# GDS, LEF and netlist from the final database, then parasitics and a Liberty view for each corner, and an
+# SDC for each mode, each in a session of its own. REVISION = respin writes the metal-only revision's views
+# from its own variant of the flow.
+REVISION ?= base
+HANDOFF_FOLDER_base = $(HANDOFF)
+HANDOFF_FOLDER_respin = $(HANDOFF)_eco
+HANDOFF_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/heze_cfu/$(REVISION)
+HANDOFF_VIEWS = $(HANDOFF_FOLDER_$(REVISION))/views
 HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+HANDOFF_RUN = $(ORFS) FLOW_VARIANT=$(REVISION) run RUN_SCRIPT=$(ROOT)/flow/scripts/handoff.tcl \
+  HANDOFF_DB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_VIEWS)
 
-.PHONY: handoff
+# The hand-off SDC is read alone, on the hand-off netlist and parasitics with the kit's LEF and Liberty.
+HANDOFF_CHECK = python3 $(ROOT)/tests/handoff_sdc/run.py --views $(HANDOFF_VIEWS) \
+  --work $(FLOW_WORK)/handoff_sdc_check/$(REVISION) $(addprefix --lef ,$(LEF_FILES)) \
+  --slow-lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --slow-lib $(SRAM_LIBS)_slow_1p08V_125C.lib \
+  --fast-lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  --fast-lib $(SRAM_LIBS)_fast_1p32V_m55C.lib
+
+.PHONY: handoff handoff-respin check-handoff-sdc test-check-handoff-sdc
 
 handoff: design-files
+	@test -n "$(HANDOFF_FOLDER_$(REVISION))" || { echo "REVISION is base or respin, not $(REVISION)"; exit 1; }
+	@test -f $(HANDOFF_RESULTS)/6_final.odb || { echo "no final database in $(HANDOFF_RESULTS)"; exit 1; }
+	rm -rf $(HANDOFF_VIEWS)
 	mkdir -p $(HANDOFF_VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_VIEWS)/heze_cfu.gds
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_views \
-	  HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_VIEWS) HANDOFF_CORNER=none \
-	  HANDOFF_SDC=$(ROOT)/constraints/heze_cfu_func.sdc
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_VIEWS)/heze_cfu.gds
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=7_handoff_views HANDOFF_STEP=views
 	@for corner in $(HANDOFF_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner \
-	    HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_VIEWS) HANDOFF_CORNER=$$corner \
-	    HANDOFF_SDC=$(ROOT)/constraints/heze_cfu_func.sdc CORNERS=$$corner \
-	    TYP_LIB_FILES="$(TYP_LIBS)" || exit 1; \
+	  $(HANDOFF_RUN) RUN_LOG_NAME_STEM=7_handoff_$$corner HANDOFF_STEP=corner HANDOFF_CORNER=$$corner \
+	    CORNERS=$$corner TYP_LIB_FILES="$(TYP_LIBS)" || exit 1; \
 	done
+	@for mode in $(HANDOFF_MODES); do \
+	  $(HANDOFF_RUN) RUN_LOG_NAME_STEM=7_handoff_sdc_$$mode HANDOFF_STEP=sdc HANDOFF_MODE=$$mode \
+	    CORNERS="slow fast" || exit 1; \
+	done
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-handoff-sdc test-check-handoff-sdc
+
+handoff-respin:
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile handoff REVISION=respin
+
+check-handoff-sdc:
+	@for mode in $(HANDOFF_MODES); do $(HANDOFF_CHECK) --mode $$mode || exit 1; done
+
+# The check must fail on a port that the netlist lacks and on an output left without its delay.
+test-check-handoff-sdc:
+	$(HANDOFF_CHECK) --mode func --case $(ROOT)/tests/cases/handoff_sdc_missing_port.sdc --expect hit3_valid
+	$(HANDOFF_CHECK) --mode shift --case $(ROOT)/tests/cases/handoff_sdc_rec_valid_free.drop --expect unconstrained
 
 # runs/routed.png is made by this target from the final GDS, with the platform's layer colours.
 .PHONY: routed-picture
@@ -260,8 +310,22 @@ final-netlist:
 	cd $(FINAL_COPY) && NETLIST_ODB=final.odb NETLIST_VERILOG=final.v \
 	  openroad -threads 1 -no_init -exit $(ROOT)/tests/write_netlist.tcl
 
-signoff: place backend handoff
+# Both revisions: the base from a clean checkout to GDS, then the metal-only respin from the base's final
+# database. Each revision's sign-off runs beside the other's flow (make -j2), the project's own checks run on
+# both layouts, and the two GDS are compared layer by layer.
+signoff:
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile base-built
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile -j2 signoff-base respin-built
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff-respin
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile gds-compare spare-map
+
+.PHONY: base-built respin-built signoff-base signoff-respin
+
+base-built: place backend
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile handoff
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-floorplan
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-timing-routed
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile detour-report
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile clock-report
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile final-netlist
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-scan SCAN_NETLIST=$(FINAL_COPY)/final.v \
@@ -269,4 +333,22 @@ signoff: place backend handoff
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-scan-bad SCAN_NETLIST=$(FINAL_COPY)/final.v \
 	  SCAN_CHAINS=$(FINAL_COPY)/scan_chains.txt
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-xreset XRESET_NETLIST=$(FINAL_COPY)/final.v
+
+signoff-base:
 	cd $(ROOT) && signoff run signoff/heze_cfu.toml -j $(NUM_CORES)
+
+respin-built: eco-source
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile respin
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile respin-gates-check-bad
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile handoff REVISION=respin
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile respin-clock-report
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile respin-check-scan
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile respin-check-xreset
+
+signoff-respin:
+	cd $(ROOT) && signoff run signoff/heze_cfu_eco.toml -j $(NUM_CORES) --out build/signoff/heze_cfu_eco
+
+# RESPIN, COMPARISON AND MAP
+include $(ROOT)/eco/source.mk
+include $(ROOT)/flow/respin.mk
+include $(ROOT)/scripts/compare.mk

@@ -397,8 +397,9 @@ snapping to the row and track grid, and the die 2086.56 x 1304.10 um.
     |  channel A       |  hit lanes, map,       |  channel C       |
     | bank 1   MX      |  scanner               | bank 5   MX      |
     | bank 2   R0      |                        |                  |
-    |  channel B       |  cluster former,       |  fit engine      |
-    | bank 3   MX      |  divider, dispatcher   |                  |
+    |  channel B       |  cluster former,       |  (kept free)     |
+    | bank 3   MX      |  divider, dispatcher,  |                  |
+    |                  |  fit engine            |                  |
     +------------------+                        +------------------+
     | APB, registers,  |                        | record queue R0  |
     | trigger (left)   |                        |  channel D -> rec pins (right)
@@ -426,7 +427,7 @@ macros:
      - about 470 um of rows for the APB slave, registers and trigger logic
    * - right column
      - two pairs of 2 x 136.97 + 120
-     - 393.9 um each, with about 470 um of rows between them for the fit engine
+     - 393.9 um each, with about 470 um of rows between them, kept free (see Keep-outs and capture registers)
    * - centre column
      - 2066.40 - 2 x 702.83 - 2 x 12
      - 636.7 um
@@ -435,6 +436,51 @@ The hit pins sit on the top edge over the centre column, stream 0 to 2 from left
 right edge at the mouth of channel D, the trigger, APB and reset pins on the left edge under the bank column, the
 scan pins on the bottom edge in its left half, and ``clk`` on the left edge within 30 um of the lower-left corner,
 where the chip's clock pad sits.
+
+Keep-outs and capture registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No vertical signal layer crosses a macro: the macros block Metal1 to Metal4, and Metal5 runs horizontally. A cell
+placed across a macro from its fan-in or fan-out therefore costs a wire round the macro's end, while the global
+placer sees only the straight line. In run R06 the routed repair buffered 45 such nets, the longest 1.2 mm of wire
+for 0.25 mm between the pins. The dead-end areas between the macros are kept for the cells that belong there by
+soft blockages, which the global placer honours and the legaliser, the repairs and the spare groups do not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - cells that belong there
+     - placer density
+   * - channels A, B and C (banks)
+     - the capture registers of the two banks, placed by script, their hold and repair buffers and the spare
+       groups on the channel line
+     - 0%
+   * - channel D (record queue)
+     - the queue's read, skid and output registers and the record port registers, about 24,000 um2 in run R06,
+       and the queue's spare groups
+     - 50% of 68,600 um2 of rows, about 1.4 times that area
+   * - pocket between bank 5 and the queue
+     - none: its edges carry no macro pin and it reaches the rest only through its mouth
+     - 0%, except a 300 um strip along the mouth
+
+A first trial held the bank channels at 35%. The global placer then filled them with the cells most strongly
+pulled there, which were the scanner's read multiplexer cells next to the capture registers, and read data from
+channels B and C ran through channel A (trial P3-a, 0.37 pF on one capture register). An empty bank channel
+leaves those cells in the centre column at the channel mouths. A wire from the pocket's open strip into channel
+C or D runs at most 600 um further than the straight line.
+
+The keep-outs take about 435,000 um2 of rows from the global placer, so the movable cells (803,558 um2 in run
+R06's placement) fill 61% of the rest, and the placement density is 0.66. A density of 0.70 with the same
+keep-outs left the global placer short of its routing target, and the repair after it at -5 ns (trial P3-b). The
+fit engine, which this plan first put in the pocket, now stands in the centre column next to the dispatcher that
+feeds it.
+
+A register whose data input hangs on an SRAM output alone (the read-data capture registers of the banks and the
+queue, 200 in all) is placed beside its pin after global placement. The SRAM's read access takes 5.6 ns of the
+7.14 ns period at the slow corner, and in run R06 such a register stood in the centre column, four wire buffers
+away, with 0.03 ns of setup slack. ``make check-floorplan`` holds the five blockages to these figures and every
+capture register to within 60 um of its pin.
 
 Clock tree
 ----------
@@ -458,6 +504,76 @@ whole core, the macros included, where they join the macros' Metal4 supply pins.
 2.2 um at a 75.6 um pitch join the Metal5 straps and are the block's supply pins. Nothing is drawn on TopMetal2,
 which the chip keeps for its own power. The static drop limit is 3% per rail.
 
+Metal density
+-------------
+
+The kit's density rules are written for a whole chip after its metal fill: a global minimum on every metal layer
+(35% on Metal1 to Metal5, 25% on TopMetal1 and TopMetal2) and a minimum of 25% on Metal1 to Metal5 in every
+800 x 800 um window, stepped by 400 um. The block carries no metal fill. The flow's fill step places fill cells
+in the rows, which add nothing above their Metal1 rails. The block therefore cannot meet these rules on its own,
+and sign-off runs DRC without them (the ``density`` setting of its decks stays off). The chip's fill step covers
+the block's area, as the integration notes describe.
+
+We ran the kit's density deck alone on the GDS of run R06 (commit b4f0c5d, the GDS of the clean ``make signoff``
+run), with ``run_drc.py --density_only`` at 4 threads (6 minutes). The die holds 15 windows of 800 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global density
+     - minimum
+     - 800 um windows under 25%
+   * - Activ
+     - 35.37%
+     - 35%, at most 55%
+     - none (rules AFil)
+   * - GatPoly
+     - 21.11%
+     - 15%
+     -
+   * - Metal1
+     - 28.95%
+     - 35%
+     - none
+   * - Metal2
+     - 17.04%
+     - 35%
+     - 14 of 15, lowest 12.1%
+   * - Metal3
+     - 22.33%
+     - 35%
+     - 12 of 15, lowest 16.1%
+   * - Metal4
+     - 15.80%
+     - 35%
+     - 13 of 15, lowest 8.1%
+   * - Metal5
+     - 14.57%
+     - 35%
+     - 15 of 15, lowest 12.8%
+   * - TopMetal1
+     - 5.70%
+     - 25%
+     -
+   * - TopMetal2
+     - 0%
+     - 25%
+     -
+
+Every maximum passes, and so do the slit rules. Only minimum rules fail: the global ones of Metal1 to TopMetal2
+(M1.j to M5.j, TM1.c, TM2.c) and the windows of Metal2 to Metal5 (M2Fil.h to M5Fil.h).
+
+To see what the chip's fill can do over the block, we then ran the kit's metal filler (``filler.py`` with its
+batch defaults, metal and top metal only) on a copy of the same GDS. The filler fills only inside a seal ring,
+so the copy got a frame on the seal-ring layer around the die, which was removed again before the density deck
+ran. With Metal1 to Metal4 kept out of the SRAM outlines, TopMetal1 and TopMetal2 pass (32.26% and 47.12%), but
+Metal1 to Metal5 stay under 35% globally (31.29%, 23.38%, 26.58%, 28.01% and 27.67%), and 26 windows of Metal2
+to Metal5 stay under 25%. The lowest is 14.4% on Metal2 over the centre column, where the cell rows and their
+wiring leave the filler little room. Filling inside the SRAMs as well changed the figures by at most 1.1 points
+(Metal4 29.07%, 25 windows). Fill at the kit's default spacing therefore does not bring the block's area to the
+window minimums, and the chip needs a denser fill over it (see the integration notes).
+
 Sign-off levels and routed repair
 ---------------------------------
 
@@ -472,6 +588,54 @@ driver of each net at 75% of a limit or more, repairs hold with 0.03 ns of margi
 whose net ends in a slow edge the strongest buffer, and routes the changed nets again. It runs once: a second
 round on its own result broke the connectivity of trunk nets in the detailed route, so what one round leaves
 is listed as pending.
+
+Corners and parasitics
+----------------------
+
+Sign-off times the layout at the slow corner (1.08 V, 125 C) with the largest wire capacitance, at the fast corner
+(1.32 V, -40 C) with the smallest, and at the typical corner. It extracts the final layout once with the kit's
+nominal OpenRCX rules (``IHP_rcx_patterns.rules``, the same file as the flow's ``rcx_patterns.rules``) and
+writes the slow and the fast SPEF from that extraction with every capacitance, to ground and coupling alike,
+scaled by 1.12 and 0.88. Resistance stays nominal. It also sets the cut resistances of the technology LEF before
+it extracts, which changes no value in the SPEF of R06's database. The kit's three Magic rule sets give a
+comparable spread: over all their table entries, the maximum set is a median 10.5% above the nominal one in
+coupling capacitance, 15.5% in capacitance to ground and 17% in resistance, and the minimum set 10.4%, 14.8% and
+17% below it.
+
+The hand-off SPEF (``make handoff``) is extracted the same way. On R06's final database the totals match those of
+sign-off's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - capacitance, hand-off
+     - capacitance, sign-off
+     - ratio
+   * - slow
+     - 503.477 pF
+     - 503.477 pF
+     - 1.0000
+   * - typical
+     - 449.533 pF
+     - 449.533 pF
+     - 1.0000
+   * - fast
+     - 395.589 pF
+     - 395.589 pF
+     - 1.0000
+
+Both give 8.156 MOhm summed over all resistors at every corner. The typical files are identical apart from the
+date line.
+
+The ECO stage and the clock script still scale resistance and both capacitances alike by 1.11 and 0.89 after the
+nominal extraction, which takes the "about 11% from nominal" of the sign-off tool's timing help for every
+parasitic. Against sign-off that is 11% more resistance and 0.9% less capacitance at the slow corner, and
+11% less resistance and 1.1% more capacitance at the fast corner. Their slow and fast figures are therefore
+estimates: the ECO stage's slew, capacitance and hold counts, and the clock script's insertion, skew and port
+register offsets at those corners. The typical corner is not scaled, so the clock script's typical figures,
+clock slew included, rest on the same parasitics as sign-off's. On R06 the clock script put the mean ``clk``
+arrival at 2.307 ns slow, 1.482 ns typical and 1.016 ns fast, where sign-off read 2.292, 1.482 and 1.033 ns.
 
 Spare cells
 -----------

@@ -293,20 +293,45 @@ fit) reaches 2^52, and that flag is always 0.
        intercept divider, whose ``start`` Yosys merges with the residual divider's)
      - the flag then loads in the other cycles, but it loads the same bits, which are 0 too, and it resets to 0
 
-The bound follows from the sums of the plan (section Fit), with the weighted means ``zm = Sz / S0`` and
-``um = S1 / S0``:
+The flag is 0 by a bound that rests only on the widths of the engine's inputs. In the residual divider the
+numerator is ``{1'b0, worst_magnitude[58:4]}``, so ``oversized`` is the OR of ``worst_magnitude[58:56]`` and is
+set only when the worst \|rD\| reaches 2^56. ``worst_magnitude`` holds 0 after the cut step or \|rD\| of one
+strip of the current fit. We show that \|rD\| stays below 2^55 for any strip and any set of strips that an engine
+can hold.
 
-* ``rD = D (z - zm) - Nb (u - um)``, where ``|z - zm|`` is at most 65,535 and ``|u - um|`` at most 45.
-* ``D = S0 sum(w (u - um)^2)`` is at most ``S0^2 x 22.5^2``, below 1.36 x 10^11, since S0 is at most 16,368 and
-  the offsets span at most 45.
-* ``|Nb| = S0 |sum(w z (u - um))|`` is at most ``32,768 x S0^2 x 22.5``, below 1.98 x 10^14 and so below 2^48.
-* ``|rD|`` is therefore below ``65,535 D + 45 |Nb|``, that is below 1.8 x 10^16 or 2^54, and ``|rD| >> 4`` stays
-  below 2^50.
+Inputs, from their widths:
 
-The same bound keeps ``16 |Nb|`` below 2^52, so the slope divider's flag is constant as well. The intercept
-divider's 53-bit numerator leaves its flag only the sign bit XORed with itself. A mutant drawn in either flag
-would survive for the same reason. A random search over 16-strip clusters at full charge and extreme heights
-found ``|rD|`` up to 2^51.3 and ``|Nb|`` up to 2^46.4.
+* at most 16 strips, since the strip store has 16 entries (the load is held to them, ``cluster_fits_store``) and
+  rejections only remove strips;
+* charge w from 0 to 1,023 (10 bits), offset u from 0 to 63 (6 bits, of which a cluster uses 0 to 45), height z
+  from -32,768 to 32,767 (16 bits signed).
+
+Terms, with the sums of the plan (section Fit) over the strips of the fit:
+
+#. S0 is at most 16 x 1,023 = 16,368, so S0^2 is at most 267,911,424. When S0 = 0 every sum is 0, so D, Nb, Na
+   and every rD are 0. Otherwise the weighted means ``um = S1 / S0`` and ``zm = Sz / S0`` exist.
+#. Expanding the square gives ``D = S0 sum(w (u - um)^2)``. The weighted variance of values in an interval of
+   length 63 is at most (63/2)^2, so D is at most 267,911,424 x 992.25 = 265,835,110,464, below 2^38.
+#. Since ``sum(w (u - um)) = 0``, ``Nb = S0 sum(w (u - um) z)``, and \|Nb\| is at most
+   ``S0 x 32,768 x sum(w |u - um|)``. The weighted mean deviation is at most the standard deviation, so at most
+   63/2, and \|Nb\| is at most 267,911,424 x 32,768 x 31.5 = 276,536,028,561,408, below 2^48.
+#. ``Na = D zm - Nb um`` follows from the definitions, so ``rD = z D - Na - Nb u = D (z - zm) - Nb (u - um)``.
+   This holds for every strip of the scan, a rejected one included, because it is the line's own algebra.
+#. zm lies in the range of z, so \|z - zm\| is at most 65,535, and \|u - um\| is at most 63. Hence \|rD\| is
+   at most 65,535 x 265,835,110,464 + 63 x 276,536,028,561,408 = 34,843,273,763,626,944, below
+   2^55 = 36,028,797,018,963,968.
+#. Every value on the way fits its register, so none wraps: the five sums (S1 below 2^20 and S2 below 2^26
+   even with u at 63), D below 2^38 in 41 bits, \|Nb\| below 2^48 in 51 bits signed, \|Na\| at most
+   32,768 D + 63 \|Nb\|, below 2^55, in 57 bits signed, and rD below 2^55 in the 59-bit scan.
+   ``worst_magnitude`` is therefore the true \|rD\|, below 2^55, and ``worst_magnitude[58:56]`` is 0.
+
+So ``oversized`` loads 0 at every start and resets to 0. With the cluster's own offset range (u at most 45) the
+same steps give \|rD\| below 1.78 x 10^16, below 2^54. The slope divider's numerator is ``16 Nb``, which step 3
+keeps below 2^52, so its flag is constant as well. The intercept divider's 53-bit numerator leaves its flag only
+the sign bit XORed with itself. A mutant drawn in either flag would survive for the same reason. The mutant with
+``start`` inverted loads the flag in the other cycles from the same ``worst_magnitude``, whose top bits are 0 in
+every cycle after the first cut step, and a quotient is read only after a fit. A random search over 16-strip
+clusters at full charge and extreme heights found \|rD\| up to 2^51.3 and \|Nb\| up to 2^46.4, inside the bound.
 
 Two other survivors of the draw are now caught. The slope divider's ``done`` inverted delays every result by one
 cycle, which the one-strip window of ``+test=slots`` shows as 16 cycles per cluster instead of 15. A stuck bit 10

@@ -54,7 +54,17 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 # that cross the die. The flops are swapped for scan flops at the floorplan and the chains are stitched
 # after global placement, so the placer's own buffer removal touches neither.
 export GPL_TIMING_DRIVEN = 1
-export PLACE_DENSITY = 0.60
+
+# Keep-outs between the macros (the plan derives the shares). The flow unsets MACRO_PLACE_HALO after the
+# floorplan, so the hook gets it under a name of its own.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/keepouts.tcl
+export KEEPOUT_MACRO_HALO = $(MACRO_PLACE_HALO)
+export KEEPOUT_BANK_CHANNEL_DENSITY = 0
+export KEEPOUT_QUEUE_CHANNEL_DENSITY = 50
+export KEEPOUT_POCKET_OPEN = 300
+
+# The keep-outs take about 430,000 um2 of rows from the placer, which leaves 61% of the rest to fill.
+export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/detail_place_post.tcl

@@ -20,7 +20,8 @@ read_sdc constraints/heze_cfu_$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
-# A routed layout is extracted with the flow's rules, scaled by 11% towards the corner as sign-off does.
+# A routed layout is extracted with the kit's rules, its capacitance scaled by 12% towards the corner as
+# sign-off does.
 # Earlier stages are estimated from their global routes or from placement.
 set routed 0
 foreach net [$block getNets] {
@@ -30,10 +31,10 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  set scale [dict get {slow 1.11 fast 0.89 typ 1.0} $corner]
+  set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
   set spef $::env(OBJECTS_DIR)/clock_report_$corner.spef
   write_spef $spef
   read_spef $spef

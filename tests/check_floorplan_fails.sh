@@ -25,19 +25,22 @@ expect_failure() {
   fi
 }
 
-# A PIN MOVED
+# Runs an edit script on a copy of the placed database, then the check on that copy.
+spoiled() {
+  local name=$1 item=$2
+  CHECK_INPUT=$results/3_place.odb CHECK_OUTPUT=$scratch/$name.odb \
+    openroad -exit -no_init "$root/tests/cases/floorplan_$name.tcl" > "$scratch/${name}_edit.log" 2>&1
+  expect_failure "$name" "$item" CHECK_DB="$scratch/$name.odb"
+}
+
 if [ ! -r "$results/3_place.odb" ]; then
   echo "FAIL pin_moved: no placed database in $results"
   exit 1
 fi
-CHECK_INPUT=$results/3_place.odb CHECK_OUTPUT=$scratch/pin_moved.odb \
-  openroad -exit -no_init "$root/tests/cases/floorplan_pin_moved.tcl" > "$scratch/pin_moved_edit.log" 2>&1
-expect_failure pin_moved pins_clk CHECK_DB="$scratch/pin_moved.odb"
-
-# A SPARE GROUP MOVED
-CHECK_INPUT=$results/3_place.odb CHECK_OUTPUT=$scratch/spare_moved.odb \
-  openroad -exit -no_init "$root/tests/cases/floorplan_spare_moved.tcl" > "$scratch/spare_moved_edit.log" 2>&1
-expect_failure spare_moved spare_reach CHECK_DB="$scratch/spare_moved.odb"
+spoiled pin_moved pins_clk
+spoiled spare_moved spare_reach
+spoiled capture_moved capture_registers
+spoiled keepout_removed keepouts
 
 # A SETTING CHANGED
 expect_failure top_layer routing_layers MAX_ROUTING_LAYER=TopMetal2

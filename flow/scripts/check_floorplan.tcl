@@ -31,6 +31,10 @@ set chain_length_spread 3
 set spare_reach 100.0
 set spare_share {0.015 0.03}
 set spare_beside 50.0
+set bank_channel_density 0
+set queue_channel_density 50
+set pocket_open 300.0
+set capture_reach 60.0
 
 # DATABASE
 if {![file readable $database] || [catch {read_db $database} message]} {
@@ -392,7 +396,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $inst
-  } elseif {[regexp {^sg13g2_(df|dl|sdl)} $master]} {
+  } elseif {[regexp {^sg13g2_(df|dl|sdl)} $master] && ![string match sg13g2_dlygate* $master]} {
     lappend plain "[$inst getName] ($master)"
   }
 }
@@ -552,7 +556,7 @@ set free_flops {}
 set touchable {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)} [$master getName]]} {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
@@ -632,6 +636,97 @@ foreach inst [$block getInsts] {
 verdict [expr {[dict size $groups] > 0 && $far == 0}] spare_reach \
   [format "%d of %d cells beyond %.0f um of a spare cell, the farthest %s at %s um" $far $counted $spare_reach \
     $worst_name [expr {$worst >= 2.0 * $spare_reach ? "over [expr {2 * $spare_reach}]" : [format %.1f $worst]}]]
+
+# KEEP-OUTS
+# Four soft blockages over the channels at their planned placer densities, and one over the pocket
+# between bank 5 and the queue, open only along its mouth.
+set halo [lindex $::env(KEEPOUT_MACRO_HALO) 1]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [list [$inst getName] [$inst getOrient] {*}[microns [$inst getBBox]]]
+  }
+}
+set expected {}
+foreach upper $macro_boxes {
+  lassign $upper name orient x0 y0 x1 y1
+  if {$orient ne "R0"} {
+    continue
+  }
+  foreach lower $macro_boxes {
+    lassign $lower lower_name lower_orient lx0 ly0 lx1 ly1
+    if {$lower_orient eq "MX" && $ly1 <= $y0 && $lx0 < $x1 && $lx1 > $x0 && $y0 - $ly1 < 2 * $planned_channel} {
+      set density [expr {[string match u_queue* $name] ? $queue_channel_density : $bank_channel_density}]
+      lappend expected [list "channel under $name" [expr {max($x0 - $halo, $core_left)}] [expr {$ly1 + $halo}] \
+        [expr {min($x1 + $halo, $core_right)}] [expr {$y0 - $halo}] $density]
+    }
+  }
+}
+set right_column [lsort -real -index 3 [lmap box $macro_boxes {expr {[lindex $box 2] > ($core_left + $core_right) / 2 ? $box : [continue]}}]]
+set widest 0.0
+foreach below [lrange $right_column 0 end-1] above [lrange $right_column 1 end] {
+  if {[lindex $above 3] - [lindex $below 5] > $widest} {
+    set widest [expr {[lindex $above 3] - [lindex $below 5]}]
+    set pocket [list "pocket" [expr {[lindex $below 2] - $halo + $pocket_open}] [expr {[lindex $below 5] + $halo}] \
+      $core_right [expr {[lindex $above 3] - $halo}] 0]
+  }
+}
+if {[info exists pocket]} {
+  lappend expected $pocket
+}
+set found {}
+foreach blockage [$block getBlockages] {
+  lappend found [list [$blockage isSoft] [expr {round([$blockage getMaxDensity])}] {*}[microns [$blockage getBBox]]]
+}
+set missing {}
+foreach want $expected {
+  lassign $want label x0 y0 x1 y1 density
+  set match 0
+  foreach have $found {
+    lassign $have soft have_density hx0 hy0 hx1 hy1
+    if {$soft && $have_density == $density && abs($hx0 - $x0) < 0.5 && abs($hy0 - $y0) < 0.5 &&
+        abs($hx1 - $x1) < 0.5 && abs($hy1 - $y1) < 0.5} {
+      set match 1
+    }
+  }
+  if {!$match} {
+    lappend missing $label
+  }
+}
+verdict [expr {[llength $expected] == 5 && [llength $found] == 5 && [llength $missing] == 0}] keepouts \
+  [format "%d soft blockages found, %d planned%s" [llength $found] [llength $expected] \
+    [expr {[llength $missing] ? ", not as planned: [join $missing {, }]" : ""}]]
+
+# SRAM CAPTURE REGISTERS
+# Each register that an SRAM output drives alone stands beside that pin.
+set captures 0
+set far_captures {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap other [[$iterm getNet] getITerms] {
+      expr {$other eq $iterm || [[[$other getInst] getMaster] getName] eq "sg13g2_antennanp" ? [continue] : $other}
+    }]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+      continue
+    }
+    lassign [microns [$iterm getBBox]] px0 py0 px1 py1
+    lassign [microns [[[lindex $loads 0] getInst] getBBox]] fx0 fy0 fx1 fy1
+    set distance [expr {abs(($px0 + $px1 - $fx0 - $fx1) / 2.0) + abs(($py0 + $py1 - $fy0 - $fy1) / 2.0)}]
+    incr captures
+    if {$distance > $capture_reach} {
+      lappend far_captures [format "%s %.0f um" [[[lindex $loads 0] getInst] getName] $distance]
+    }
+  }
+}
+verdict [expr {$captures > 0 && [llength $far_captures] == 0}] capture_registers \
+  [format "%d registers on SRAM outputs, %d farther than %.0f um from their pin%s" $captures [llength $far_captures] \
+    $capture_reach [expr {[llength $far_captures] ? ": [join [lrange $far_captures 0 4] {, }]" : ""}]]
 
 # One group among the merge registers of the cluster former and one at the fit status register.
 foreach {item pattern} {spare_former {^u_former\.(open_count|offset|seed_seen)} spare_fit_status {^u_registers\.exhausted_fits}} {

@@ -16,13 +16,23 @@ if {![file readable $database] || ![file readable $constraints] ||
   verdict 0 inputs "cannot read $database with $constraints"
   exit 1
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed database comes with the slow corner's parasitics of the ECO stage, and its clocks are propagated.
+set routed [expr {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""}]
+if {$routed} {
+  if {![file readable $::env(CHECK_SPEF)] || [catch {read_spef -corner slow $::env(CHECK_SPEF)} message]} {
+    verdict 0 inputs "cannot read the parasitics $::env(CHECK_SPEF)"
+    exit 1
+  }
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
-# The worst setup slack may be 5% of the clk period below zero at placement.
+# The worst setup slack may be 5% of the clk period below zero at placement, and none on the routed layout.
 set period 7.142
-set bound [expr {-0.05 * $period}]
-set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+set bound [expr {$routed ? 0.0 : -0.05 * $period}]
+set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -corner slow] 0]
 set worst [get_property $path slack]
 verdict [expr {$worst >= $bound}] setup_wns [format "%.3f ns, %s to %s (bound %.3f)" $worst \
   [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $bound]
@@ -41,7 +51,7 @@ proc worst_into {names} {
   if {[llength $pins] == 0} {
     return ""
   }
-  set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1 -sort_by_slack] 0]
+  set path [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1 -sort_by_slack -corner slow] 0]
   return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]] [llength $pins]]
 }

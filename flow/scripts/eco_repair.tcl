@@ -5,7 +5,7 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
-set corners {slow 1.11 fast 0.89}
+set corners {slow 1.12 fast 0.88}
 
 set hold_margin 0.03
 
@@ -20,13 +20,13 @@ proc report_state {tag} {
 }
 
 # PARASITICS
-# The flow's rules give the nominal wires; sign-off scales them by about 11% towards each corner, and so
-# does this stage.
+# The kit's rules give the nominal wires. Sign-off scales only their capacitance, by 12% towards each
+# corner, and so does this stage.
 proc extract_corners {tag corners} {
   define_process_corner -ext_model_index 0 X
   foreach {corner scale} $corners {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
     set spef $::env(OBJECTS_DIR)/eco_${tag}_$corner.spef
     write_spef $spef
     read_spef -corner $corner $spef
@@ -118,6 +118,14 @@ dict for {name entry} $long_nets {
   utl::info FLW 9204 "ECO: eco_buffer_$buffered after [get_full_name $driver] ($reason)"
   incr buffered
 }
+
+# SETUP SIZING
+# Weak cells on the fit engine's accumulate paths drove up to 60 fF with 0.65 ns edges in run R06, which
+# left 0.01 ns of setup slack. Cells are sized up only, since new buffers would need new wires, with the
+# base revision's margin for the metal-only respin in hand.
+set setup_margin 0.08
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
 
 # HOLD
 # New wires are estimated without parasitics here, which makes hold look worse and not better.
