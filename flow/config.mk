@@ -63,7 +63,14 @@ export KEEPOUT_BANK_CHANNEL_DENSITY = 0
 export KEEPOUT_QUEUE_CHANNEL_DENSITY = 50
 export KEEPOUT_POCKET_OPEN = 300
 
-# The keep-outs take about 430,000 um2 of rows from the placer, which leaves 61% of the rest to fill.
+# Register copies, made after the first global placement so that the timing-driven one sees them. The
+# worst setup paths of run R06 start at these registers and cross a tree of four buffers (0.87 ns at the
+# slow corner) before their logic.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/duplicate_registers.tcl
+export DUPLICATE_REGISTERS = g_engine*.u_engine.a2_accumulate u_dispatcher.order_read[0]
+export DUPLICATE_LOADS = 20
+
+# The keep-outs take about 435,000 um2 of rows from the placer, which leaves 61% of the rest to fill.
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/resize_post.tcl

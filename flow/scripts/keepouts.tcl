@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $macros] != 8} {
-  utl::error FLW 9140 "expected eight macros for the keep-outs, found [llength $macros]"
+  utl::error FLW 9135 "expected eight macros for the keep-outs, found [llength $macros]"
 }
 
 proc soft_blockage {block x0 y0 x1 y1 density label} {
@@ -32,7 +32,7 @@ proc soft_blockage {block x0 y0 x1 y1 density label} {
     $blockage setMaxDensity $density
   }
   set dbu [$block getDbUnitsPerMicron]
-  utl::info FLW 9141 [format "keep-out %s: %.1f %.1f %.1f %.1f um, placer density %d%%" $label \
+  utl::info FLW 9136 [format "keep-out %s: %.1f %.1f %.1f %.1f um, placer density %d%%" $label \
     [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] $density]
 }
 
@@ -66,7 +66,7 @@ foreach upper $macros {
   incr channels
 }
 if {$channels != 4} {
-  utl::error FLW 9142 "expected four channels between facing macros, found $channels"
+  utl::error FLW 9137 "expected four channels between facing macros, found $channels"
 }
 
 # POCKET
