@@ -136,6 +136,45 @@ A second reading of the plan gave three more cases. Each was worked into the spe
        note gives the timing and the trigger logic's rule.
      - ``test=slots`` and ``test=reset_core``
 
+Cases from the first full sign-off
+----------------------------------
+
+Run R06 passed sign-off with 0.010 ns of setup slack, and its routed repair buffered 45 nets. Reading its record
+gave the cases below. Their fixes change the floorplan and the placement, so they are kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A multiplexer cell placed in the pocket above the record queue drives two loads in channel D, 0.25 mm away
+       in a straight line and 1.2 mm by the route, since no vertical layer crosses the macro (0.244 pF on an
+       ``sg13g2_a22oi_1``, 3.2 ns of slew at the slow corner).
+     - medium
+     - Soft blockages keep the bank channels empty for the global placer, channel D at 50% and the pocket
+       closed but for a 300 um strip at its mouth (plan, Keep-outs and capture registers). The fit engine
+       leaves the pocket for the centre column.
+     - the keep-outs item of ``make check-floorplan`` and its bad-input case; ``make detour-report`` and the
+       routed repair's count of changed nets in each run record
+   * - F2
+     - An SRAM read capture register stood in the centre column, four wire buffers from the SRAM output,
+       with 0.028 ns of setup slack (bank 4, slow corner).
+     - medium
+     - Every register that an SRAM output drives alone is placed beside its pin after global placement.
+     - the capture-registers item of ``make check-floorplan`` and its bad-input case
+   * - F3
+     - The respin can neither move nor resize a cell, and its router moves neighbouring wires, so 0.010 ns of
+       setup slack will not survive it.
+     - medium
+     - Copies of the two registers that start the worst paths (0.87 ns of buffer tree), and sizing-only setup
+       repair with 0.08 ns of margin on the routed database.
+     - the setup slack of both revisions at sign-off, against a project margin of 0.05 ns
+
 Considered and not adopted
 --------------------------
 
