@@ -312,38 +312,56 @@ final-netlist:
 
 # Both revisions: the base from a clean checkout to GDS, then the metal-only respin from the base's final
 # database. Each revision's sign-off runs beside the other's flow (make -j2), the project's own checks run on
-# both layouts, and the two GDS are compared layer by layer.
-signoff:
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile base-built
+# both layouts, and the two GDS are compared layer by layer. signoff-from-eco does the same from the base's
+# routed database, after a change that touches only the ECO stage or what follows it.
+signoff: place backend
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff-tail
+
+signoff-from-eco:
+	@for stage in eco finish gds layout; do \
+	  $(MAKE) --no-print-directory -f $(ROOT)/Makefile $$stage || exit 1; \
+	done
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff-tail
+
+.PHONY: signoff-from-eco signoff-tail base-checks respin-built signoff-base signoff-respin
+
+# An own check that fails does not stop the run: each is written to OWN_FAILURES, and the run fails at the
+# end, once both revisions have been signed off and compared.
+OWN_FAILURES = $(FLOW_WORK)/own_check_failures.txt
+OWN_CHECK = $(MAKE) --no-print-directory -f $(ROOT)/Makefile
+
+signoff-tail:
+	rm -f $(OWN_FAILURES)
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile base-checks
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile -j2 signoff-base respin-built
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff-respin
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile gds-compare spare-map
+	@if [ -s $(OWN_FAILURES) ]; then echo "own checks failed:"; cat $(OWN_FAILURES); exit 1; fi
 
-.PHONY: base-built respin-built signoff-base signoff-respin
-
-base-built: place backend
+base-checks:
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile handoff
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-floorplan
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-timing-routed
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile detour-report
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile clock-report
+	$(OWN_CHECK) check-floorplan || echo check-floorplan >> $(OWN_FAILURES)
+	$(OWN_CHECK) check-timing-routed || echo check-timing-routed >> $(OWN_FAILURES)
+	$(OWN_CHECK) detour-report || echo detour-report >> $(OWN_FAILURES)
+	$(OWN_CHECK) clock-report || echo clock-report >> $(OWN_FAILURES)
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile final-netlist
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-scan SCAN_NETLIST=$(FINAL_COPY)/final.v \
-	  SCAN_CHAINS=$(FINAL_COPY)/scan_chains.txt
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-scan-bad SCAN_NETLIST=$(FINAL_COPY)/final.v \
-	  SCAN_CHAINS=$(FINAL_COPY)/scan_chains.txt
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile check-xreset XRESET_NETLIST=$(FINAL_COPY)/final.v
+	$(OWN_CHECK) check-scan SCAN_NETLIST=$(FINAL_COPY)/final.v SCAN_CHAINS=$(FINAL_COPY)/scan_chains.txt || \
+	  echo check-scan >> $(OWN_FAILURES)
+	$(OWN_CHECK) check-scan-bad SCAN_NETLIST=$(FINAL_COPY)/final.v SCAN_CHAINS=$(FINAL_COPY)/scan_chains.txt || \
+	  echo check-scan-bad >> $(OWN_FAILURES)
+	$(OWN_CHECK) check-xreset XRESET_NETLIST=$(FINAL_COPY)/final.v || echo check-xreset >> $(OWN_FAILURES)
 
 signoff-base:
 	cd $(ROOT) && signoff run signoff/heze_cfu.toml -j $(NUM_CORES)
 
 respin-built: eco-source
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile respin
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile respin-gates-check-bad
+	$(OWN_CHECK) respin-gates-check-bad || echo respin-gates-check-bad >> $(OWN_FAILURES)
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile handoff REVISION=respin
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile respin-clock-report
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile respin-check-scan
-	$(MAKE) --no-print-directory -f $(ROOT)/Makefile respin-check-xreset
+	$(OWN_CHECK) respin-clock-report || echo respin-clock-report >> $(OWN_FAILURES)
+	$(OWN_CHECK) respin-check-scan || echo respin-check-scan >> $(OWN_FAILURES)
+	$(OWN_CHECK) respin-check-xreset || echo respin-check-xreset >> $(OWN_FAILURES)
+	$(OWN_CHECK) respin-check-floorplan || echo respin-check-floorplan >> $(OWN_FAILURES)
 
 signoff-respin:
 	cd $(ROOT) && signoff run signoff/heze_cfu_eco.toml -j $(NUM_CORES) --out build/signoff/heze_cfu_eco

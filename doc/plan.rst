@@ -589,6 +589,15 @@ whose net ends in a slow edge the strongest buffer, and routes the changed nets 
 round on its own result broke the connectivity of trunk nets in the detailed route, so what one round leaves
 is listed as pending.
 
+Since run R07 the stage also sizes cells up, and only that, on every path with less than 0.08 ns of setup slack
+at the slow corner, ahead of the hold repair. The metal-only respin can neither move nor resize a cell, and its
+router moves neighbouring wires, so the base revision keeps a project margin of 0.05 ns of setup slack at the slow
+corner and 0.03 ns of hold slack at the fast corner, in both modes. The two registers that start the worst setup
+paths of run R06 (``a2_accumulate`` of the fit engine, 58 loads, and the dispatcher's ``order_read[0]``, 109
+loads) reached their logic through four levels of buffers, 0.87 ns at the slow corner. The flow copies each after
+the first global placement, so that no copy drives more than 20 loads (7 copies), and the copies join the scan
+chains like any other register.
+
 Corners and parasitics
 ----------------------
 
