@@ -325,8 +325,8 @@ signoff-from-eco:
 
 .PHONY: signoff-from-eco signoff-tail base-checks respin-built signoff-base signoff-respin
 
-# An own check that fails does not stop the run: each is written to OWN_FAILURES, and the run fails at the
-# end, once both revisions have been signed off and compared.
+# An own check or a sign-off that fails does not stop the run: each is written to OWN_FAILURES, and the run
+# fails at the end, once both revisions have been signed off and compared.
 OWN_FAILURES = $(FLOW_WORK)/own_check_failures.txt
 OWN_CHECK = $(MAKE) --no-print-directory -f $(ROOT)/Makefile
 
@@ -336,7 +336,7 @@ signoff-tail:
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile -j2 signoff-base respin-built
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff-respin
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile gds-compare spare-map
-	@if [ -s $(OWN_FAILURES) ]; then echo "own checks failed:"; cat $(OWN_FAILURES); exit 1; fi
+	@if [ -s $(OWN_FAILURES) ]; then echo "failed:"; cat $(OWN_FAILURES); exit 1; fi
 
 base-checks:
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile handoff
@@ -352,7 +352,7 @@ base-checks:
 	$(OWN_CHECK) check-xreset XRESET_NETLIST=$(FINAL_COPY)/final.v || echo check-xreset >> $(OWN_FAILURES)
 
 signoff-base:
-	cd $(ROOT) && signoff run signoff/heze_cfu.toml -j $(NUM_CORES)
+	cd $(ROOT) && signoff run signoff/heze_cfu.toml -j $(NUM_CORES) || echo "signoff heze_cfu" >> $(OWN_FAILURES)
 
 respin-built: eco-source
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile respin
@@ -364,7 +364,8 @@ respin-built: eco-source
 	$(OWN_CHECK) respin-check-floorplan || echo respin-check-floorplan >> $(OWN_FAILURES)
 
 signoff-respin:
-	cd $(ROOT) && signoff run signoff/heze_cfu_eco.toml -j $(NUM_CORES) --out build/signoff/heze_cfu_eco
+	cd $(ROOT) && signoff run signoff/heze_cfu_eco.toml -j $(NUM_CORES) --out build/signoff/heze_cfu_eco || \
+	  echo "signoff heze_cfu_eco" >> $(OWN_FAILURES)
 
 # RESPIN, COMPARISON AND MAP
 include $(ROOT)/eco/source.mk

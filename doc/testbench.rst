@@ -233,6 +233,32 @@ passes only if the check fails on it.
      - ``check-scan-bad``, the netlist with the scan inputs of flop 100 of chain 0 and flop 300 of chain 1
        swapped
 
+The respin and the hand-off views add four more checks of the same kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - target
+     - what it does
+     - bad input
+   * - ``eco-base-bench``
+     - the frozen bench and cases on the patched RTL; every difference must be one that the patched model
+       predicts from the frozen stimulus, and every predicted one must appear
+     - ``eco-base-bench-bad``, the expected list with one difference left out
+   * - ``respin-gates-check-bad``
+     - the spare-use record of the respin ECO holds fewer than 30 gates for each change
+     - ``tests/cases/respin_gates_over_limit.tsv``, 30 gates in one change
+   * - ``gds-compare``
+     - XOR of every layer and datatype of the two GDS; fails on any change below Metal1, a moved device cell, a
+       top-cell mismatch or a missing file, and lists the changed layers at Metal1 and above
+     - ``test-gds-compare``: one cell moved, a GatPoly box, a renamed top cell, a truncated and a missing file
+       must fail, a Metal2 box must pass
+   * - ``check-handoff-sdc``
+     - each hand-off SDC read alone in a fresh session on the hand-off netlist and parasitics; fails on a warning,
+       an error or an unconstrained endpoint
+     - ``test-check-handoff-sdc``, an SDC naming a missing port and one with an output delay removed
+
 ``make placed-netlist`` copies the placed database and its chain report into ``build/verify/netlist`` and writes
 ``3_place.v`` there, which is the default netlist of ``check-scan``. It refuses a chain report newer than the
 database, because that means the flow is still placing.

@@ -46,6 +46,7 @@ respin-layout:
 	cp $(RESPIN_RESULTS)/1_2_yosys.v $(RESPIN_OUT)/synth.v
 	cp $(RESPIN_RESULTS)/6_final.odb $(RESPIN_OUT)/final.odb
 	cp $(RESPIN_RESULTS)/6_final.gds $(RESPIN_OUT)/final.gds
+	cp $(RESPIN_REPORTS)/spare_use.tsv $(RESPIN_OUT)/spare_use.tsv
 
 respin:
 	$(RESPIN_MAKE) respin-synth
