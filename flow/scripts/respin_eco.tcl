@@ -122,7 +122,52 @@ proc functional_loads {name} {
   }
 }
 
-proc source_net {spec} {
+# The kit's Liberty allows a fanout of 8. A source net that has no room left hands over to the output net
+# of a buffer in its tree, the one with room nearest to the spare cell. The buffer carries the same value.
+set fanout_limit 8
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc with_room {net inst} {
+  if {[load_count $net] < $::fanout_limit} {
+    return $net
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_buffer $load]} {
+        continue
+      }
+      set buffered [net_on [$load findITerm X]]
+      lappend queue $buffered
+      if {[load_count $buffered] < $::fanout_limit} {
+        lassign [$load getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $buffered]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    stop "[$net getName] has $::fanout_limit loads and no buffer below it with room"
+  }
+  utl::info FLW 9306 "respin ECO: [$net getName] is full, [[lindex $best 1] getName] serves [$inst getName]"
+  return [lindex $best 1]
+}
+
+proc source_net {spec {inst ""}} {
   lassign $spec kind name pin
   switch $kind {
     register {
@@ -152,6 +197,9 @@ proc source_net {spec} {
   }
   if {[driver_count $net] != 1} {
     stop "source net [$net getName] ($spec) has [driver_count $net] drivers"
+  }
+  if {$kind ne "output" && $inst ne ""} {
+    set net [with_room $net $inst]
   }
   return $net
 }
@@ -204,7 +252,7 @@ foreach gate $respin_gates {
   foreach {pin spec} $inputs {
     set iterm [pin_of $cell $pin]
     check_tied $iterm $group
-    lappend sources $iterm [source_net $spec]
+    lappend sources $iterm [source_net $spec $inst]
   }
   switch [lindex $loads 0] {
     keep {
