@@ -57,14 +57,17 @@ target.
        gates, inside the merge loop.
      - medium
      - The seed test is strictly above, and ``strip_above_seed`` is registered a stage ahead of the merge stage.
-     - ``test=gaps`` (charges equal to and one above the threshold), and the revision's equivalence run
+     - ``test=gaps`` (charges equal to and one above the threshold); the respin's bench run ``test=respin``
+       (gaps after a strip at and above the threshold, at gap settings 1 and 2) and its equivalence run, both in
+       the respin's sign-off of run R07
    * - R7
      - Two spare gates and about 200 um of wire add about 0.5 ns to the one-cycle merge loop, and a metal-only
        revision can neither move nor resize cells.
      - medium
      - The merge loop keeps at least 0.6 ns of setup slack at the slow corner, with a spare group beside the cluster
        former.
-     - the merge-loop item of ``make check-timing``, in every placed and routed run record
+     - the merge-loop item of ``make check-timing`` on the placed design and of ``make check-timing-routed``
+       (4.171 ns in run R07); the respin's setup slack at sign-off in run R07
    * - R8
      - A core reset during an APB read cleared the acknowledged data before the APB side saw it, so the read ended
        OKAY with 0. An APB reset during a write cleared the held address and data, so the core wrote 0 to address 0.
@@ -128,7 +131,9 @@ A second reading of the plan gave three more cases. Each was worked into the spe
      - Every fit, the last one included, compares the worst residual with the cut. ``fit_exhausted`` is a registered
        pulse of every engine and feeds the ``FIT_STATUS`` counter, so the revision only adds a flop. Stopping at
        three strips does not count as exhausted.
-     - ``test=workload`` and ``test=random`` (``FIT_STATUS[31:16]`` against the model)
+     - ``test=workload`` and ``test=random`` (``FIT_STATUS[31:16]`` against the model); the respin's bench run
+       ``test=respin`` (the sticky bit after three outliers, after a stop at three strips, its clear, and the
+       resets) and its equivalence run, both in the respin's sign-off of run R07
    * - S3
      - ``trig_busy`` read low for a few cycles after a close, and during the core reset, when the slot was not open.
      - medium

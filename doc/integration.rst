@@ -7,8 +7,8 @@ scan and clock gating. It is delivered in two revisions. The base revision goes 
 respin, a metal-only revision with two function changes, to the production run. Both have the same outline, pins,
 placement and clock tree.
 
-Figures for the base revision come from run R06, the ``make signoff`` of commit b4f0c5d from a clean checkout
-(record ``runs/r06_routed_repair.rst``), unless a row says otherwise. Figures of the respin that are not measured
+Figures for the base revision come from run R07, the ``make signoff`` of commit e18324f from a clean checkout
+(record ``runs/r07_keepouts_and_respin.rst``), unless a row says otherwise. Figures of the respin that are not measured
 yet are marked as such.
 
 Views
@@ -43,7 +43,8 @@ unconstrained endpoint.
 The views of one revision belong together: its SDC names a register pin of its own netlist (see Port timing).
 Read in a fresh OpenROAD session with only the kit's LEF and Liberty beside them, the base views of R06 gave a
 worst setup slack of +0.010 ns (slow corner) and a worst hold slack of +0.064 ns (fast corner) in the functional
-mode, the figures of sign-off.
+mode, the figures of sign-off. Those of R07 were read alone by ``make check-handoff-sdc`` without a warning or an
+unconstrained endpoint.
 
 Outline and pins
 ----------------
@@ -131,26 +132,26 @@ block's own insertion delay is then as follows.
 .. list-table::
    :header-rows: 1
 
-   * - figure (R06)
+   * - figure (R07)
      - slow
      - typical
      - fast
    * - ``clk`` insertion, latest sink (clock script, estimate at slow and fast)
-     - 2.641 ns
-     - 1.688 ns
-     - 1.152 ns
+     - 2.437 ns
+     - 1.569 ns
+     - 1.090 ns
    * - ``clk`` skew over all flops and macros (clock script, estimate at slow and fast)
-     - 0.384 ns
-     - 0.249 ns
-     - 0.163 ns
+     - 0.306 ns
+     - 0.192 ns
+     - 0.126 ns
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 2.292 ns
-     - 1.482 ns
-     - 1.033 ns
+     - 2.209 ns
+     - 1.425 ns
+     - 0.990 ns
    * - ``pclk`` mean arrival at the registers (sign-off)
-     - 0.506 ns
-     - 0.319 ns
-     - 0.214 ns
+     - 0.489 ns
+     - 0.312 ns
+     - 0.215 ns
 
 The clock script's slow and fast figures rest on a scaled extraction that differs slightly from sign-off's
 (Heze-CFU plan, section Corners and parasitics). The limits are 2.7 ns insertion and 0.6 ns skew at every corner.
@@ -163,9 +164,8 @@ Port timing
 Every output comes from a flop, every input is assumed driven by ``sg13g2_buf_4``, and every output is loaded
 with 20 fF. The budgets below are the external delays of the hand-off SDC, counted from the mean clock arrival at
 the block's registers rather than from the clock pin. The SDC expresses this with ``-reference_pin`` on a
-register clock pin whose arrival is nearest the mean at the slow and fast corners. In R06's views that is
-``u_dispatcher.g_centroid_row[12].entry[3]$_DFF_P_/CLK`` for ``clk`` and ``u_apb.access_wdata[6]$_DFFE_PP_/CLK``
-for ``pclk``. The budgets are what the chip must meet outside the block, and the timing models give the block's
+register clock pin whose arrival is nearest the mean at the slow and fast corners. In R07's views that is
+``u_map.g_row[0].bits[159]$_DFF_PN0_/CLK`` for ``clk`` and ``u_apb_reset.first_stage$_DFF_PN0_/CLK`` for ``pclk``. The budgets are what the chip must meet outside the block, and the timing models give the block's
 side of each port at each corner. Every minimum delay is 0 ns.
 
 .. list-table::
@@ -202,8 +202,9 @@ side of each port at each corner. Every minimum delay is 0 ns.
 
 ``rst_n`` and ``presetn`` have no clocked budget. Their paths to the reset synchronizers are bounded by 7.142 ns.
 The shift SDC keeps the functional ports at their functional budgets, so that every endpoint stays constrained.
-The block closed with +0.010 ns of setup slack at the slow corner and +0.064 ns of hold slack at the fast corner
-(sign-off, R06), so the chip must meet each budget as written.
+The block closed with -0.014 ns of setup slack at the slow corner on one internal path, which is open, and +0.056
+ns of hold slack at the fast corner (sign-off, R07). No port path is near its budget, but the chip must meet each
+budget as written.
 
 Resets
 ------
@@ -216,10 +217,10 @@ test the resets come straight from the pins.
 Power and IR drop
 -----------------
 
-Sign-off measured 37.5 mW at the typical corner on the bench workload, and a static drop of 1.08 mV on ``VDD``
-and 1.13 mV on ``VSS`` with ideal supplies at the block's TopMetal1 pins. That is 0.094% of 1.2 V on the worse
+Sign-off measured 36.1 mW at the typical corner on the bench workload, and a static drop of 1.18 mV on ``VDD``
+and 1.00 mV on ``VSS`` with ideal supplies at the block's TopMetal1 pins. That is 0.098% of 1.2 V on the worse
 rail, against the block-level limit of 3% per rail. Since the drops of the levels add, the chip's grid up to the
-block's pins can take the rest of the chip's own IR-drop budget less 0.094%.
+block's pins can take the rest of the chip's own IR-drop budget less 0.098%.
 
 Fill and density
 ----------------
@@ -261,18 +262,18 @@ Every flop is a scan flop. The flow stitches nine chains by location and writes 
 
    * - chains
      - clock
-     - flops (R06)
+     - flops (R07)
      - ports
    * - 0 to 7
      - ``clk``
-     - 902 in chain 0, 903 in each of 1 to 7
+     - 903 in chains 0 and 4, 904 in each of the others
      - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
    * - 8
      - ``pclk``
      - 79
      - ``scan_in[8]``, ``scan_out[8]``
 
-The 7,302 flops include the spare flops, which are clocked and stitched into their local chains. For shift, the
+The 7,309 flops include the spare flops and the register copies, which are clocked and stitched into their local chains. For shift, the
 tester holds ``scan_en``, ``test_mode``, ``rst_n`` and ``presetn`` at 1, runs ``clk`` and ``pclk`` at 50 ns,
 drives ``scan_in`` and strobes ``scan_out`` 10 ns from the mean clock arrival. With ``test_mode`` at 1 the clock
 gates are open and the resets come from the pins. In functional use ``scan_en`` and ``test_mode`` are tied or
@@ -314,28 +315,28 @@ Figures of the respin:
    :header-rows: 1
 
    * - figure
-     - base (R06)
+     - base (R07)
      - respin
    * - setup slack, slow corner (sign-off)
-     - +0.010 ns
+     - -0.014 ns (open)
      - to be filled from the respin sign-off run
    * - hold slack, fast corner (sign-off)
-     - +0.064 ns
+     - +0.056 ns
      - to be filled from the respin sign-off run
    * - ``clk`` mean arrival, slow, typical, fast (sign-off)
-     - 2.292, 1.482, 1.033 ns
+     - 2.209, 1.425, 0.990 ns
      - to be filled from the respin sign-off run
    * - IR drop, worse rail
-     - 0.094%
+     - 0.098%
      - to be filled from the respin sign-off run
    * - power, typical
-     - 37.5 mW
+     - 36.1 mW
      - to be filled from the respin sign-off run
    * - DRC (without density), LVS
      - clean
      - to be filled from the respin sign-off run
    * - chain lengths
-     - 902 and 7 x 903 on ``clk``, 79 on ``pclk``
+     - 2 x 903 and 6 x 904 on ``clk``, 79 on ``pclk``
      - to be filled from the respin sign-off run
    * - SDC reference pins
      - as in Port timing

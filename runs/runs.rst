@@ -116,3 +116,48 @@ is standard cells without macros. A dash means the run did not reach that figure
      - 0
      - 0
      - 972,640 (with tree and repair)
+   * - P3-a, bank channels at 35%, pocket strip 150 um
+     - R07
+     - ECO stage
+     - -0.045 (flow extraction)
+     - -0.10
+     - -0.031 (fast)
+     - 0
+     - -
+     - -
+   * - P3-b, bank channels at 0%, density 0.70
+     - R07
+     - placement, stopped
+     - -4.99 (placed)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - P3-c, bank channels at 0%, pocket strip 300 um
+     - R07
+     - global route, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - P3-g, copies of strip_read as well (33 copies)
+     - R07
+     - detailed route, stopped
+     - -0.513 (routed, before the ECO stage)
+     - -
+     - -0.004 (fast)
+     - 0
+     - -
+     - -
+   * - keep-outs, capture registers, register copies, make signoff, base
+     - R07
+     - GDS, sign-off
+     - -0.014 (sign-off)
+     - -0.014
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 966,375 (with tree and repair)

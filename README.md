@@ -5,62 +5,88 @@ zero-suppressed hits of 384 strips from three digitizers per trigger window, wal
 order, merges adjacent strips into clusters with a charge centroid, fits a charge-weighted straight line to the
 drift heights of each cluster with up to two outlier rejections, and sends 64-bit records to the serializer.
 Configuration and status go through an APB port on its own clock. It is one flat block, `heze_cfu`, in IHP
-SG13G2 at 140 MHz, with eight two-port 256x32 SRAMs, full scan and clock gating.
+SG13G2 at 140 MHz, with eight two-port 256x32 SRAMs, full scan and clock gating. It comes in two revisions: the
+base revision for the engineering run, and a metal-only respin for the production run that changes the gap rule
+of the cluster former and adds a sticky bit to `FIT_STATUS`.
 
-![Routed layout, made by make routed-picture](runs/routed.png)
+![Routed base layout, made by make routed-picture](runs/routed.png) ![Spare groups, used ones in red, made by make spare-map](runs/spare_map.png)
 
-The full sign-off run of record R06 ends in SIGNOFF PASS. It was made by `make signoff` from a clean checkout,
-continued from the routed database after a fix to the ECO stage. Setup and hold are met at every corner in both
-modes, no pin is over a slew or capacitance limit, and DRC (without the density rules) and LVS are clean. The
-project's own scripts pass on the same layout. The clone had no lock folder beside it, so its lock comparison was
-not applicable; the same layout in the working checkout passed it along with every other check.
+Neither revision is signed off. Run R07 (`make signoff` from a clean checkout, record
+`runs/r07_keepouts_and_respin.rst`) passes every sign-off check on both revisions but one: a single setup
+endpoint misses by 0.014 ns at the slow corner in both, and stands in `signoff/pending` with its cause. Sign-off
+therefore ends in SIGNOFF OPEN. The layer comparison of the two GDS is clean, and the project's own scripts pass
+on both layouts.
 
 ## Targets and results
 
-Measured figures name the run (records in `runs/`) and the commit that made them.
+Measured figures name the run (records in `runs/`) and the commit that made them. R07 built the base layout at
+commit e18324f; its sign-off and the respin ran at 0ade113 and 4ed97e5, which change only the steps after the
+base layout.
 
-| target | specification | measured | run, commit |
+### Base revision
+
+| target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 140 MHz (7.142 ns) at the slow corner, 0.21 ns setup uncertainty, 5% derate | setup slack +0.010 ns, TNS 0 (sign-off, extracted) | R06, RTL of 72e9b6c |
-| hold | 50 ps uncertainty, slow and fast corners | +0.064 ns at the fast corner (sign-off) | R06, RTL of 72e9b6c |
-| APB clock | 40 MHz, 0.8 ns uncertainty, asynchronous | met | R06, RTL of 72e9b6c |
-| merge loop slack | at least 0.6 ns | +3.88 ns placed | R02, 6c9d5ba |
-| cells | about 33,000 (ceiling 66,000) | 31,850 logic cells with `FIT_ENGINES` = 1 (33,613 with buffers and ties) | R01, R04 |
-| throughput | cluster interval x engines at most 80 cycles | 68 x 1 = 68 | bench workload run, R06 |
+| core clock | 140 MHz (7.142 ns) at the slow corner, 0.21 ns setup uncertainty, 5% derate | setup slack -0.014 ns on 1 of 14,965 endpoints (pending), project margin +0.05 ns not met | R07 |
+| hold | 50 ps uncertainty, slow and fast corners | +0.056 ns at the fast corner, project margin +0.03 ns met | R07 |
+| APB clock | 40 MHz, 0.8 ns uncertainty, asynchronous | met | R07 |
+| merge loop slack | at least 0.6 ns | 4.171 ns, routed (`make check-timing-routed`) | R07 |
+| cells | about 33,000 (ceiling 66,000) | 31,850 logic cells with `FIT_ENGINES` = 1 (33,613 with buffers and ties) | R01, R07 |
+| throughput | cluster interval x engines at most 80 cycles | 68 x 1 = 68 | bench workload run, R07 |
 | fit engine occupancy | at most 72 cycles for eight strips, two refits | 67 by the schedule, 68 at the ports | R01 |
 | centroid latency | at most 22 cycles | 18 by construction | plan |
-| clock insertion | at most 2.7 ns at every corner | 2.641 ns slow, 1.688 ns typical, 1.152 ns fast (own script, routed) | R06, RTL of 72e9b6c |
-| clock skew | at most 0.6 ns over every flop and macro clock pin | 0.384 ns slow, 0.249 ns typical, 0.163 ns fast (own script) | R06, RTL of 72e9b6c |
-| port registers | within 0.3 ns of the mean arrival | within 0.098 ns | R06, RTL of 72e9b6c |
-| outline | 1.6:1, 52% starting utilization; frozen die area 2,720,000 to 2,722,000 um2 (goal `die_area_um2`) | 2086.56 x 1304.10 um die (2,721,083 um2), 1.6, 0.5200 | R02, R04; die area 2,721,083 um2 read by sign-off in R06 |
-| pin edges | hits top, records right, trigger and APB left, clk at the lower-left corner | as specified, clk 15.1 um from the corner | R02 (`make check-floorplan`) |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified | R06 |
-| IR drop | at most 3% per rail | 0.094% at 37.5 mW (sign-off) | R06, RTL of 72e9b6c |
-| spare cells | about 2% of cell area, every cell within 100 um | 2.04%, farthest cell 94.6 um (placed) | R02, 6c9d5ba |
-| scan | full scan, chains by domain | 7,302 scan flops, 8 x 902/903 on `clk`, 1 x 79 on `pclk`, shifted in simulation | R02 |
-| DRC, LVS | clean | DRC no marker (density rules not run), LVS clean | R06, RTL of 72e9b6c |
-| slew, capacitance | Liberty limits at every corner | no pin over (sign-off) | R06, RTL of 72e9b6c |
-| clock slew | at most 0.15 ns at the typical corner on every clock-tree pin | 0.128 ns (own script); 70.6 ps at register clock pins (sign-off) | R06, RTL of 72e9b6c |
+| clock insertion | at most 2.7 ns at every corner | 2.437 ns slow, 1.569 ns typical, 1.090 ns fast (own script) | R07 |
+| clock skew | at most 0.6 ns over every flop and macro clock pin | 0.306 ns slow, 0.192 ns typical, 0.126 ns fast (own script) | R07 |
+| port registers | within 0.3 ns of the mean arrival | within 0.185 ns (own script, slow) | R07 |
+| outline | 1.6:1, 52% starting utilization; frozen die area 2,720,000 to 2,722,000 um2 (goal `die_area_um2`) | 2086.56 x 1304.10 um die (2,721,083 um2), 1.6, 0.5200 | R07 |
+| pin edges | hits top, records right, trigger and APB left, clk at the lower-left corner | as specified, clk 15.1 um from the corner | R07 (`make check-floorplan`) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified | R07 |
+| IR drop | at most 3% per rail | 0.098% at 36.1 mW | R07 |
+| spare cells | about 2% of cell area, every cell within 100 um | 2.04%, farthest cell 92.8 um (placed) | R07 |
+| scan | full scan, chains by domain | 7,309 scan flops, 8 chains of 903 or 904 on `clk`, 1 of 79 on `pclk`, shifted in simulation | R07 |
+| DRC, LVS | clean | DRC no marker (without the density rules, which the chip's fill must meet), LVS clean | R07 |
+| slew, capacitance | Liberty limits at every corner | no pin over | R07 |
+| clock slew | at most 0.15 ns at the typical corner on every clock-tree pin | 0.120 ns (own script) | R07 |
 
-## RTL freeze
+### Respin
 
-The RTL is frozen at commit 72e9b6c. Its function equals that of commit 6c9d5ba, from which R05's layout was
-built: the one commit between them that touched the RTL changed only the first comment line of two files. The R05 sign-off run passed
-bench, gatesim, equiv and rtl on it. R06 was built from the frozen RTL itself. From here on, an RTL change needs a reason from a report, a review or a
-failing test.
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| function | the two changes, proved against the patched RTL | equivalence with the patched RTL's netlist passes (6 of 6); bench on the patched RTL 16 of 16, with the respin run `test=respin` | R07 |
+| metal only | no cell added, removed, resized or moved; nothing changed below Metal1 | frozen check 11 of 11 (goals of 0 cells added, removed, resized and moved); layer comparison: nothing below Metal1, Metal1 to Metal5 and Via1 to Via4 changed | R07 |
+| change size | each change under 30 gates, from spare cells | gap rule 3 gates, sticky bit 6 gates (groups 133 and 134) | R07 |
+| core clock | as the base | setup slack -0.014 ns on the base's endpoint (pending) | R07 |
+| hold | as the base | +0.056 ns at the fast corner | R07 |
+| DRC, LVS, IR drop, slew | as the base | DRC no marker (density rules not run), LVS clean, 0.098% IR drop, no pin over a limit; 21 nets rerouted | R07 |
+| own scripts | scan shift, four-state reset, clock report, floorplan check | all pass; scan 9 chains of 7,309 flops, insertion 2.437 ns slow | R07 |
+
+## Release 1.0
+
+Release 1.0 is not made. `signoff run --release` was run on both configurations at the end of R07 and refused,
+because the setup miss stands open (`runs/r07_keepouts_and_respin.rst`). The views of both revisions are written
+by `make handoff` and `make handoff REVISION=respin`.
 
 ## What is closed and what is open
 
 Closed: the specification and interface notes, the review table, the reference model and its cases, the full
-RTL at the planned size, the self-checking bench (eleven runs, 23 s), coverage and mutants in CI, the constraints
-for both modes, the flow through placement with its checks, the designed clock trunk, routing to a GDS with no
-DRC marker, the repair on the routed database, the full sign-off, and the hand-off views (`make handoff`, with
-parasitics scaled to each corner and a timing view written in a session of its own for each corner).
+RTL at the planned size, the self-checking bench, coverage and mutants in CI, the constraints for both modes, the
+flow to GDS with keep-outs between the macros, capture registers at their SRAM pins and copies of two
+high-fanout registers, the ECO stage on the routed database, the metal-only respin as patches and an ECO script
+on the base's final database, the layer comparison, the spare map, the hand-off views and integration notes for
+both revisions.
 
-Open: the metal-only revision. The DRC run leaves out the density rules. `make signoff` also ran without a break
-from a clean checkout at commit b4f0c5d in 2 hours 2 minutes at 4 threads, and gave SIGNOFF PASS with R06's
-figures (record R06). Known weaknesses are listed in `doc/testbench.rst` and
-in the run records.
+Open:
+
+- One setup endpoint misses by 0.014 ns in both revisions (`signoff/pending`). The dispatcher's read pointer
+  `strip_read[2]` drives 92 loads through five buffers. Copies of `strip_read`, as made for two other
+  registers, made the routed layout worse (trial P3-g in the R07 record), so the next attempt rebuilds that
+  buffer tree or sizes with the routed wires.
+- The project margins of +0.05 ns setup and +0.03 ns hold: hold is met, setup is not.
+- The routed repair still buffers 55 nets, none of them over a limit before it: capture-register outputs and
+  SRAM inputs at 75% of a limit. The detour class that it was written for is gone (no routed net over three times
+  its Steiner length).
+- DRC runs without the kit's density rules, which the block cannot meet without the chip's metal fill (plan,
+  Metal density; integration notes).
 
 ## Tools
 
@@ -75,24 +101,28 @@ The test command, which CI runs from a clean checkout (`.ci/run`):
     make test
 
 It checks that the generated cases are current, runs signoff's lock, design, bench, coverage and mutants checks,
-takes the flow through placement with its checks (placement legality, constraints, floorplan and scan targets,
-timing), runs the checks that must fail on bad inputs, the early sign-off run on the placed database, the
-four-state reset simulation and the scan shift simulation. It took 16 minutes from a clean checkout at commit b4f0c5d,
-beside a flow run on the same machine, and 12 minutes alone at commit
-72e9b6c. The flow stages are also targets of their own: `make synth`, `make floorplan`, `make place`, then
-`make backend` (clock tree, global and detailed route, the ECO repair on the routed database, GDS, copied to
-`build/heze_cfu/final.odb` and `final.gds`), `make clock-report` and `make handoff`. `make signoff` runs all of
-these from a clean checkout, then the floorplan and clock scripts, the scan shift and four-state reset
-simulations on the final netlist, and the full sign-off, `signoff run signoff/heze_cfu.toml`.
+the design and bench checks of the respin on the patched RTL (`make eco-function`), takes the flow through
+placement with its checks (placement legality, constraints, floorplan and scan targets, timing), runs the checks
+that must fail on bad inputs, the early sign-off run on the placed database, the four-state reset simulation and
+the scan shift simulation. It took 19 minutes from a clean checkout with an empty HOME at commit 4ed97e5, beside two sign-off runs on the same machine.
+
+The flow stages are also targets of their own: `make synth`, `make floorplan`, `make place`, then `make backend`
+(clock tree, global and detailed route, the ECO stage on the routed database, GDS, copied to
+`build/heze_cfu/final.odb` and `final.gds`), `make clock-report` and `make handoff`. The respin is made by
+`make eco-source` (the patched sources under `build/eco/src`) and `make respin` (synthesis of the patched RTL and
+the ECO on the base's final database, copied to `build/heze_cfu_eco`). `make signoff` runs all of these from a
+clean checkout, the project's own scripts on both layouts, both sign-offs, `make gds-compare` and
+`make spare-map`. `make signoff-from-eco` does the same from the base's routed database.
 
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `heze_cfu.sv` is the top |
 | `tb/` | the self-checking testbench |
 | `model/` | the reference model and the generator of `tests/cases/` |
-| `tests/` | own checks (reset, scan shift, floorplan check failures) and their inputs |
+| `eco/` | the respin's changes as patches, their make fragment, and the gate-level patch of spare cells |
+| `tests/` | own checks (reset, scan shift, floorplan and layer-comparison failures, hand-off SDC) and their inputs |
 | `constraints/` | SDC for the `func` and `shift` modes and the flow |
-| `flow/` | flow settings and hook scripts |
-| `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | plan, interface, design review, unit notes, test plan |
-| `runs/` | run table and records |
+| `flow/` | flow settings, hook scripts and the respin's ECO stage |
+| `signoff/` | sign-off configurations of both revisions and the specification's limits |
+| `doc/` | plan, interface, integration notes, design review, unit notes, test plan |
+| `runs/` | run table and records, layout pictures, spare map, layer comparison |
