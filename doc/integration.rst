@@ -7,9 +7,8 @@ scan and clock gating. It is delivered in two revisions. The base revision goes 
 respin, a metal-only revision with two function changes, to the production run. Both have the same outline, pins,
 placement and clock tree.
 
-Figures for the base revision come from run R07, the ``make signoff`` of commit e18324f from a clean checkout
-(record ``runs/r07_keepouts_and_respin.rst``), unless a row says otherwise. Figures of the respin that are not measured
-yet are marked as such.
+Figures for both revisions come from run R07, the ``make signoff`` of commit e18324f from a clean checkout
+(record ``runs/r07_keepouts_and_respin.rst``), unless a row says otherwise.
 
 Views
 -----
@@ -319,25 +318,25 @@ Figures of the respin:
      - respin
    * - setup slack, slow corner (sign-off)
      - -0.014 ns (open)
-     - to be filled from the respin sign-off run
+     - -0.014 ns (open, the base's endpoint)
    * - hold slack, fast corner (sign-off)
      - +0.056 ns
-     - to be filled from the respin sign-off run
+     - +0.056 ns
    * - ``clk`` mean arrival, slow, typical, fast (sign-off)
      - 2.209, 1.425, 0.990 ns
-     - to be filled from the respin sign-off run
+     - 2.209, 1.425, 0.990 ns
    * - IR drop, worse rail
      - 0.098%
-     - to be filled from the respin sign-off run
+     - 0.098%
    * - power, typical
      - 36.1 mW
-     - to be filled from the respin sign-off run
+     - 36.1 mW
    * - DRC (without density), LVS
      - clean
-     - to be filled from the respin sign-off run
+     - clean
    * - chain lengths
      - 2 x 903 and 6 x 904 on ``clk``, 79 on ``pclk``
-     - to be filled from the respin sign-off run
+     - as the base
    * - SDC reference pins
      - as in Port timing
-     - to be filled from the respin sign-off run
+     - as the base

@@ -128,3 +128,46 @@ Course of the run
   already had its eight loads. Commit 4ed97e5 makes the ECO take a buffer of that net's tree with room. The
   respin was made again from the same base layout, and signed off with ``--record``.
 * ``signoff run --record`` on the base ran beside it, from a second clone of 0ade113 on the same build folder.
+
+Respin
+------
+
+``make respin`` synthesised the patched RTL and ran the ECO script on the base's final database. It used nine
+spare cells of groups 133 (beside the cluster former) and 134 (beside the fit status register), three for the gap
+rule and six for the sticky bit, and rerouted 28 nets, the trunk nets included (``6_0_respin_eco.log``)::
+
+    [INFO FLW-9306] respin ECO: u_registers.counters_clear is full, net22979 serves spare_134_mux
+    [INFO FLW-9301] respin ECO: spare_134_flop (exhausted_seen) drives scan_chain1_link473: D from respin_seen_next,
+      RESET_B from net21077
+    [INFO FLW-9305] respin ECO: 9 spare cells used, 28 nets routed again
+
+Its first sign-off failed the fanout limit in all six mode and corner pairs, since the mux had been tied to the
+register net of ``counters_clear``, which already had eight loads. With a buffer of that net's tree in its place
+(commit 4ed97e5) the respin's sign-off (``signoff run signoff/heze_cfu_eco.toml --record``) gave::
+
+    PASS  frozen       11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    FAIL  slack        35 of 36 items passed
+    PASS  goals        7 of 7 items passed
+    SIGNOFF FAIL heze_cfu_eco (not signed off): 28 passed; failed: slack
+
+The frozen check found no port, placement, base layer, pin, pin order, outline or clock tree change, the goals
+held 0 cells added, removed, resized and moved, and 21 nets were rerouted by its count. Equivalence proved the
+layout against the patched RTL's netlist, the spare flop matched to ``exhausted_seen``. The setup miss is the
+base's (-0.014 ns, the same endpoint), and stands in ``signoff/pending`` for the respin too. Hold was +0.056 ns,
+IR drop 0.098%, power 36.13 mW, DRC without a marker (density rules not run) and LVS clean.
+
+``make gds-compare`` (``runs/gds_compare.txt``) found nothing changed below Metal1 and no device cell moved;
+Metal1 to Metal5 and Via1 to Via4 changed (375 polygons on Metal2, 197 on Metal3). ``make spare-map`` wrote
+``runs/spare_map.rst`` and ``runs/spare_map.png``. The own scripts passed on the respin's layout: the scan shift
+through 9 chains of 7,309 flops, the four-state reset simulation, the clock report at every corner in both modes,
+the floorplan check, and the gate-count check with its bad input.
+
+Not run or not met
+------------------
+
+* The setup miss of both revisions, and the project margin of +0.05 ns setup. Hold meets its margin.
+* DRC without the density rules (plan, Metal density).
+* ``make signoff`` did not run through without a break: it stopped twice on faults of its own orchestration and
+  once on the respin's fanout, each fixed in the commits named above and continued from the finished layout.

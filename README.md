@@ -13,9 +13,10 @@ of the cluster former and adds a sticky bit to `FIT_STATUS`.
 
 Neither revision is signed off. Run R07 (`make signoff` from a clean checkout, record
 `runs/r07_keepouts_and_respin.rst`) passes every sign-off check on both revisions but one: a single setup
-endpoint misses by 0.014 ns at the slow corner in both, and stands in `signoff/pending` with its cause. Sign-off
-therefore ends in SIGNOFF OPEN. The layer comparison of the two GDS is clean, and the project's own scripts pass
-on both layouts.
+endpoint misses by 0.014 ns at the slow corner in both, and stands in `signoff/pending` with its cause. With that
+row the base's sign-off ends in SIGNOFF OPEN. The respin is frozen to the base as a metal-only change (no cell
+added, removed, resized or moved), proved equivalent to the patched RTL, and the layer comparison of the two GDS
+finds no change below Metal1. The project's own scripts pass on both layouts.
 
 ## Targets and results
 
@@ -62,9 +63,9 @@ base layout.
 
 ## Release 1.0
 
-Release 1.0 is not made. `signoff run --release` was run on both configurations at the end of R07 and refused,
-because the setup miss stands open (`runs/r07_keepouts_and_respin.rst`). The views of both revisions are written
-by `make handoff` and `make handoff REVISION=respin`.
+Release 1.0 is not made, because the setup miss stands open. `signoff run signoff/heze_cfu.toml --release` on
+R07's layout ended `SIGNOFF FAIL heze_cfu (not signed off): 28 passed; failed: slack`. The views of both revisions are written by `make handoff` and `make handoff REVISION=respin`, and
+`doc/integration.rst` gives the integration notes.
 
 ## What is closed and what is open
 
