@@ -164,6 +164,20 @@ Metal1 to Metal5 and Via1 to Via4 changed (375 polygons on Metal2, 197 on Metal3
 through 9 chains of 7,309 flops, the four-state reset simulation, the clock report at every corner in both modes,
 the floorplan check, and the gate-count check with its bad input.
 
+With the pending rows, ``signoff run signoff/heze_cfu_eco.toml`` ended ``SIGNOFF OPEN heze_cfu_eco (not signed
+off): 29 passed; open: slack``, and the base's run with ``--record`` ``SIGNOFF OPEN heze_cfu: 27 passed; open:
+slack``.
+
+Release
+-------
+
+``signoff run ... --release`` on both configurations, at the end of the run::
+
+    SIGNOFF FAIL heze_cfu (not signed off): 28 passed; failed: slack
+    SIGNOFF FAIL heze_cfu_eco (not signed off): 29 passed; failed: slack
+
+A release allows nothing open, so the pending setup miss fails it, and release 1.0 is not made.
+
 Not run or not met
 ------------------
 

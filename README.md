@@ -14,7 +14,7 @@ of the cluster former and adds a sticky bit to `FIT_STATUS`.
 Neither revision is signed off. Run R07 (`make signoff` from a clean checkout, record
 `runs/r07_keepouts_and_respin.rst`) passes every sign-off check on both revisions but one: a single setup
 endpoint misses by 0.014 ns at the slow corner in both, and stands in `signoff/pending` with its cause. With that
-row the base's sign-off ends in SIGNOFF OPEN. The respin is frozen to the base as a metal-only change (no cell
+row both sign-offs end in SIGNOFF OPEN. The respin is frozen to the base as a metal-only change (no cell
 added, removed, resized or moved), proved equivalent to the patched RTL, and the layer comparison of the two GDS
 finds no change below Metal1. The project's own scripts pass on both layouts.
 
@@ -64,7 +64,8 @@ base layout.
 ## Release 1.0
 
 Release 1.0 is not made, because the setup miss stands open. `signoff run signoff/heze_cfu.toml --release` on
-R07's layout ended `SIGNOFF FAIL heze_cfu (not signed off): 28 passed; failed: slack`. The views of both revisions are written by `make handoff` and `make handoff REVISION=respin`, and
+R07's layout ended `SIGNOFF FAIL heze_cfu (not signed off): 28 passed; failed: slack`, and on the respin
+`SIGNOFF FAIL heze_cfu_eco (not signed off): 29 passed; failed: slack`. The views of both revisions are written by `make handoff` and `make handoff REVISION=respin`, and
 `doc/integration.rst` gives the integration notes.
 
 ## What is closed and what is open
