@@ -70,11 +70,11 @@ check-place:
 check-timing:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/check_timing.tcl RUN_LOG_NAME_STEM=3_check_timing
 
-# The same on the routed database after the ECO stage, with that stage's slow-corner extraction.
+# The same on the routed database after the ECO stage, with its last round's slow-corner extraction.
 check-timing-routed:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/check_timing.tcl RUN_LOG_NAME_STEM=5_check_timing \
 	  CHECK_DB=$(FLOW_RESULTS)/5_route.odb CHECK_SDC=$(FLOW_RESULTS)/5_route.sdc \
-	  CHECK_SPEF=$(FLOW_WORK)/objects/ihp-sg13g2/heze_cfu/base/eco_after_slow.spef
+	  CHECK_SPEF=$(FLOW_WORK)/objects/ihp-sg13g2/heze_cfu/base/eco_sized_slow.spef
 
 CHECK_LOG ?= 3_check_floorplan
 check-floorplan:
@@ -127,16 +127,17 @@ route: design-files
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Slew, capacitance and hold repaired on the extracted routed database; it reads 5_3_fillcell.odb and writes
-# 5_route.odb, which the finishing stages read.
-# One round. A second round on the first one's 5_route.odb broke the connectivity of four trunk nets in the
-# detailed route (DRT-0206) in trial P2-j, so what the round leaves is reported, and listed as pending.
+# 5_4_eco.odb. A second round sizes cells up for setup against that round's extraction and writes 5_route.odb,
+# which the finishing stages read. Both rounds route the trunk nets again from their guides: a second round
+# that left them as the first round wrote them broke four of them (DRT-0206, trial P2-j).
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_repair.tcl
 
 eco: design-files
-	rm -f $(FLOW_REPORTS)/eco_after.txt
+	rm -f $(FLOW_REPORTS)/eco_after.txt $(FLOW_REPORTS)/eco_sized.txt
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair
-	@cat $(FLOW_REPORTS)/eco_after.txt
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_size ECO_STEP=size
+	@cat $(FLOW_REPORTS)/eco_after.txt $(FLOW_REPORTS)/eco_sized.txt
 
 finish: design-files
 	$(ORFS) do-finish

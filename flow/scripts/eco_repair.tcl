@@ -1,7 +1,17 @@
 # The extraction rewrites the routed wires into a form that the detailed router then refuses (DRT-1010), so
-# ECO_STEP = extract writes the parasitics in a session of its own, and ECO_STEP = repair reads them.
+# each extraction that a round reads is made in a session of its own. ECO_STEP = extract writes the
+# parasitics of the routed database, ECO_STEP = repair reads them and writes 5_4_eco.odb with its own
+# extraction, and ECO_STEP = size reads that database and its extraction and writes 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set step $::env(ECO_STEP)
+if {$step ni {extract repair size}} {
+  error "ECO: ECO_STEP must be extract, repair or size, not $step"
+}
+if {$step eq "size"} {
+  load_design 5_4_eco.odb 5_route.sdc
+} else {
+  load_design 5_3_fillcell.odb 5_route.sdc
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -33,15 +43,16 @@ proc extract_corners {tag corners} {
   }
 }
 
-if {$::env(ECO_STEP) eq "extract"} {
+if {$step eq "extract"} {
   extract_corners before $corners
   report_state before
   exit 0
 }
+set parasitics [dict get {repair before size after} $step]
 foreach {corner scale} $corners {
-  set spef $::env(OBJECTS_DIR)/eco_before_$corner.spef
+  set spef $::env(OBJECTS_DIR)/eco_${parasitics}_$corner.spef
   if {![file readable $spef]} {
-    error "ECO: no parasitics in $spef; run the extract step first"
+    error "ECO: no parasitics in $spef; run the step before this one first"
   }
   read_spef -corner $corner $spef
 }
@@ -70,108 +81,131 @@ lassign [snapshot $block] masters_before pins_before
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
 
-# LONG ROUTED NETS
-# The nets over the limits are wires that detour round a macro, such as from the scanner's multiplexer
-# above the record queue to its loads between the two queue macros (about 1.2 mm for 0.25 mm between the
-# pins, 0.244 pF on an sg13g2_a22oi_1 in run P2-i). repair_design does not see them: it sizes its buffering
-# by straight Steiner trees, and in run P2-j it left every one of them and added buffers whose new wires
-# detoured in turn (setup -0.51 ns). So each net at 75% of a slew or capacitance limit or more gets one
-# sg13g2_buf_4 beside its driver, which then drives the whole detour. At 85%, rerouting round the new
-# buffers pushed a neighbouring net from under that share to 2.52 ns (trial P2-j). The report lists pins
-# by slack, so it must reach well past the SRAM pins with their small limits.
-set limit_share 0.75
-set ::sta_report_default_digits 4
-report_check_types -max_slew -max_capacitance -max_count 20000 > $reports/eco_limits.rpt
-set section ""
-set long_nets [dict create]
-set checks [open $reports/eco_limits.rpt]
-while {[gets $checks line] >= 0} {
-  if {[regexp {^max (slew|capacitance)$} $line -> kind]} {
-    set section $kind
-  } elseif {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit value]} {
-    if {$section eq "" || $value < $limit_share * $limit} {
+if {$step eq "repair"} {
+  # LONG ROUTED NETS
+  # The nets over the limits are wires that detour round a macro, such as from the scanner's multiplexer
+  # above the record queue to its loads between the two queue macros (about 1.2 mm for 0.25 mm between the
+  # pins, 0.244 pF on an sg13g2_a22oi_1 in run P2-i). repair_design does not see them: it sizes its buffering
+  # by straight Steiner trees, and in run P2-j it left every one of them and added buffers whose new wires
+  # detoured in turn (setup -0.51 ns). So each net at 75% of a slew or capacitance limit or more gets one
+  # sg13g2_buf_4 beside its driver, which then drives the whole detour. At 85%, rerouting round the new
+  # buffers pushed a neighbouring net from under that share to 2.52 ns (trial P2-j). The report lists pins
+  # by slack, so it must reach well past the SRAM pins with their small limits.
+  set limit_share 0.75
+  set ::sta_report_default_digits 4
+  report_check_types -max_slew -max_capacitance -max_count 20000 > $reports/eco_limits.rpt
+  set section ""
+  set long_nets [dict create]
+  set checks [open $reports/eco_limits.rpt]
+  while {[gets $checks line] >= 0} {
+    if {[regexp {^max (slew|capacitance)$} $line -> kind]} {
+      set section $kind
+    } elseif {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit value]} {
+      if {$section eq "" || $value < $limit_share * $limit} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects [get_pins $pin]]
+      if {$net ne "" && $net ne "NULL"} {
+        dict set long_nets [get_full_name $net] [list $net "$section $value $limit at $pin"]
+      }
+    }
+  }
+  close $checks
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  dict for {name entry} $long_nets {
+    lassign $entry net reason
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      utl::warn FLW 9203 "ECO: $name has no driving cell ($reason); left as it is"
       continue
     }
-    set net [get_nets -quiet -of_objects [get_pins $pin]]
-    if {$net ne "" && $net ne "NULL"} {
-      dict set long_nets [get_full_name $net] [list $net "$section $value $limit at $pin"]
+    set iterm [sta::sta_to_db_pin $driver]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
     }
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_buffer_$buffered -net_name eco_net_$buffered
+    utl::info FLW 9204 "ECO: eco_buffer_$buffered after [get_full_name $driver] ($reason)"
+    incr buffered
   }
-}
-close $checks
-set dbu [$block getDbUnitsPerMicron]
-set buffered 0
-dict for {name entry} $long_nets {
-  lassign $entry net reason
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    utl::warn FLW 9203 "ECO: $name has no driving cell ($reason); left as it is"
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $driver]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_buffer_$buffered -net_name eco_net_$buffered
-  utl::info FLW 9204 "ECO: eco_buffer_$buffered after [get_full_name $driver] ($reason)"
-  incr buffered
-}
 
-# SETUP SIZING
-# Weak cells on the fit engine's accumulate paths drove up to 60 fF with 0.65 ns edges in run R06, which
-# left 0.01 ns of setup slack. Cells are sized up only, since new buffers would need new wires, with the
-# base revision's margin for the metal-only respin in hand.
-set setup_margin 0.08
-repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+  # SETUP SIZING
+  # Weak cells on the fit engine's accumulate paths drove up to 60 fF with 0.65 ns edges in run R06, which
+  # left 0.01 ns of setup slack. Cells are sized up only, since new buffers would need new wires, with the
+  # base revision's margin for the metal-only respin in hand.
+  set setup_margin 0.08
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
 
-# HOLD
-# New wires are estimated without parasitics here, which makes hold look worse and not better.
-repair_timing -hold -hold_margin $hold_margin
+  # HOLD
+  # New wires are estimated without parasitics here, which makes hold look worse and not better.
+  repair_timing -hold -hold_margin $hold_margin
 
-# CLOCK-TREE SLEW
-# A clock-tree buffer whose net ends in a slow edge gets the strongest buffer. The limit of 0.15 ns holds
-# at the typical corner, where run P2-i read 0.151 ns at a pin that read 0.216 ns at the slow corner, so
-# this step acts from 0.19 ns at the slow corner. The tree is walked from the clock ports through buffers,
-# inverters and clock gates.
-set clock_slew_limit 0.19
-set strongest sg13g2_buf_16
-set queue [get_nets {clk pclk}]
-set seen [dict create]
-set upsized {}
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {$net eq "" || $net eq "NULL"} {
-    continue
-  }
-  set name [get_full_name $net]
-  if {[dict exists $seen $name]} {
-    continue
-  }
-  dict set seen $name 1
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq "" || $cell eq "NULL"} {
+  # CLOCK-TREE SLEW
+  # A clock-tree buffer whose net ends in a slow edge gets the strongest buffer. The limit of 0.15 ns holds
+  # at the typical corner, where run P2-i read 0.151 ns at a pin that read 0.216 ns at the slow corner, so
+  # this step acts from 0.19 ns at the slow corner. The tree is walked from the clock ports through buffers,
+  # inverters and clock gates.
+  set clock_slew_limit 0.19
+  set strongest sg13g2_buf_16
+  set queue [get_nets {clk pclk}]
+  set seen [dict create]
+  set upsized {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "" || $net eq "NULL"} {
       continue
     }
-    if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [get_property $cell ref_name]]} {
-      lappend queue {*}[get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} {
+      continue
     }
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  if {$worst > $clock_slew_limit && [llength $driver] == 1} {
-    set driver_cell [get_cells -quiet -of_objects $driver]
-    if {$driver_cell ne "" && $driver_cell ne "NULL" && [regexp {^sg13g2_buf_[1248]$} [get_property $driver_cell ref_name]]} {
-      lappend upsized [get_full_name $driver_cell]
-      [sta::sta_to_db_inst $driver_cell] swapMaster [[ord::get_db] findMaster $strongest]
+    dict set seen $name 1
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || $cell eq "NULL"} {
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [get_property $cell ref_name]]} {
+        lappend queue {*}[get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $clock_slew_limit && [llength $driver] == 1} {
+      set driver_cell [get_cells -quiet -of_objects $driver]
+      if {$driver_cell ne "" && $driver_cell ne "NULL" && [regexp {^sg13g2_buf_[1248]$} [get_property $driver_cell ref_name]]} {
+        lappend upsized [get_full_name $driver_cell]
+        [sta::sta_to_db_inst $driver_cell] swapMaster [[ord::get_db] findMaster $strongest]
+      }
     }
   }
+  utl::info FLW 9202 "ECO: [llength $upsized] clock-tree buffers made $strongest: $upsized"
+} else {
+  # SETUP SIZING ON THE ROUTED WIRES
+  # In run R07 the first round's sizing reached +0.071 ns on the old wires, and the routing of the nets that
+  # it changed then took 0.085 ns from the worst path (u_dispatcher.strip_read[2] to strip_space, -0.014 ns
+  # at sign-off). This round reads the first round's extraction, so it sizes against the routed wires. It
+  # sizes up only and adds no cell for setup, so only the nets of the cells that it resizes are routed again.
+  set setup_margin 0.1
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+  repair_timing -hold -hold_margin $hold_margin
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend resized "$name [dict get $masters_before $name] [[$inst getMaster] getName]"
+    }
+  }
+  utl::info FLW 9205 "ECO: [llength $resized] cells resized on the routed wires"
+  set listing [open $reports/eco_resized.txt w]
+  puts $listing [join $resized \n]
+  close $listing
 }
-utl::info FLW 9202 "ECO: [llength $upsized] clock-tree buffers made $strongest: $upsized"
 
 # Only the new and resized cells move: the rest are locked while the placement is made legal.
 set locked {}
@@ -247,12 +281,14 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+set round [dict get {repair {5_4_eco.odb after} size {5_route.odb sized}} $step]
+lassign $round database tag
+orfs_write_db $::env(RESULTS_DIR)/$database
 
-# The figures after the repair come from a new extraction, after the database is written. eco_after.txt
-# keeps the counts for the run record.
-extract_corners after $corners
-report_state after
+# The figures after the round come from a new extraction, after the database is written. eco_after.txt
+# and eco_sized.txt keep the counts for the run record.
+extract_corners $tag $corners
+report_state $tag
 
 # CONNECTIVITY
 # A driver whose loads the extraction reaches only in part is an open in the routed database.
@@ -269,7 +305,7 @@ if {$partial eq ""} {
 if {$partial > 0} {
   error "ECO: $partial drivers reach their loads only in part after routing; see $reports/eco_annotation.rpt"
 }
-set status [open $reports/eco_after.txt w]
-puts $status [format "slew %d capacitance %d hold %.4f" [sta::max_slew_violation_count] \
-  [sta::max_capacitance_violation_count] [sta::worst_slack -min]]
+set status [open $reports/eco_$tag.txt w]
+puts $status [format "slew %d capacitance %d setup %.4f hold %.4f" [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count] [sta::worst_slack -max] [sta::worst_slack -min]]
 close $status
