@@ -585,12 +585,17 @@ The repairs before routing see estimated wires only. Routed wires that leave a c
 a few came out over the Liberty slew and capacitance limits (runs R04 and R05). The flow therefore has an ECO
 stage on the routed database (``make eco``): it extracts the layout at each corner, puts a buffer beside the
 driver of each net at 75% of a limit or more, repairs hold with 0.03 ns of margin, makes any clock-tree buffer
-whose net ends in a slow edge the strongest buffer, and routes the changed nets again. It runs once: a second
-round on its own result broke the connectivity of trunk nets in the detailed route, so what one round leaves
-is listed as pending.
+whose net ends in a slow edge the strongest buffer, and routes the changed nets again. The nets with a
+non-default rule (the trunk) are routed again from their guides in every round: a second round that left them
+as the first round had written them broke the connectivity of four trunk nets in the detailed route (trial
+P2-j).
 
-Since run R07 the stage also sizes cells up, and only that, on every path with less than 0.08 ns of setup slack
-at the slow corner, ahead of the hold repair. The metal-only respin can neither move nor resize a cell, and its
+Since run R07 the first round also sizes cells up, and only that, on every path with less than 0.08 ns of setup
+slack at the slow corner, ahead of the hold repair. That sizing sees the wires from before the round, and in R07
+the routing of the nets that it changed took 0.085 ns from the path that it had brought to +0.071 ns
+(``u_dispatcher.strip_read[2]`` to ``strip_space``, -0.014 ns at sign-off). Since run R08 a second round reads
+the first round's extraction, sizes cells up for setup with 0.1 ns of margin and repairs hold, and routes only the
+nets of the cells that it resized and the trunk. The metal-only respin can neither move nor resize a cell, and its
 router moves neighbouring wires, so the base revision keeps a project margin of 0.05 ns of setup slack at the slow
 corner and 0.03 ns of hold slack at the fast corner, in both modes. The two registers that start the worst setup
 paths of run R06 (``a2_accumulate`` of the fit engine, 58 loads, and the dispatcher's ``order_read[0]``, 109
