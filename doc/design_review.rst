@@ -59,7 +59,7 @@ target.
      - The seed test is strictly above, and ``strip_above_seed`` is registered a stage ahead of the merge stage.
      - ``test=gaps`` (charges equal to and one above the threshold); the respin's bench run ``test=respin``
        (gaps after a strip at and above the threshold, at gap settings 1 and 2) and its equivalence run, both in
-       the respin's sign-off of run R07
+       the respin's sign-off of run R08
    * - R7
      - Two spare gates and about 200 um of wire add about 0.5 ns to the one-cycle merge loop, and a metal-only
        revision can neither move nor resize cells.
@@ -67,7 +67,7 @@ target.
      - The merge loop keeps at least 0.6 ns of setup slack at the slow corner, with a spare group beside the cluster
        former.
      - the merge-loop item of ``make check-timing`` on the placed design and of ``make check-timing-routed``
-       (4.171 ns in run R07); the respin's setup slack at sign-off in run R07
+       (4.171 ns in run R08); the respin's setup slack at sign-off in run R08 (+0.111 ns)
    * - R8
      - A core reset during an APB read cleared the acknowledged data before the APB side saw it, so the read ended
        OKAY with 0. An APB reset during a write cleared the held address and data, so the core wrote 0 to address 0.
@@ -133,7 +133,7 @@ A second reading of the plan gave three more cases. Each was worked into the spe
        three strips does not count as exhausted.
      - ``test=workload`` and ``test=random`` (``FIT_STATUS[31:16]`` against the model); the respin's bench run
        ``test=respin`` (the sticky bit after three outliers, after a stop at three strips, its clear, and the
-       resets) and its equivalence run, both in the respin's sign-off of run R07
+       resets) and its equivalence run, both in the respin's sign-off of run R08
    * - S3
      - ``trig_busy`` read low for a few cycles after a close, and during the core reset, when the slot was not open.
      - medium
@@ -177,8 +177,10 @@ gave the cases below. Their fixes change the floorplan and the placement, so the
        setup slack will not survive it.
      - medium
      - Copies of the two registers that start the worst paths (0.87 ns of buffer tree), and sizing-only setup
-       repair with 0.08 ns of margin on the routed database.
-     - the setup slack of both revisions at sign-off, against a project margin of 0.05 ns
+       repair in the ECO stage: with 0.08 ns of margin on the wires from before the stage, then a second round
+       with 0.1 ns of margin on the first round's extraction.
+     - the setup slack of both revisions at sign-off, against a project margin of 0.05 ns: +0.111 ns in run
+       R08 (-0.014 ns in R07, before the second round)
 
 Considered and not adopted
 --------------------------

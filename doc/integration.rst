@@ -7,8 +7,8 @@ scan and clock gating. It is delivered in two revisions. The base revision goes 
 respin, a metal-only revision with two function changes, to the production run. Both have the same outline, pins,
 placement and clock tree.
 
-Figures for both revisions come from run R07, the ``make signoff`` of commit e18324f from a clean checkout
-(record ``runs/r07_keepouts_and_respin.rst``), unless a row says otherwise.
+Figures for both revisions come from run R08, the ``make signoff`` of commit 9644268 from a clean checkout
+(record ``runs/r08_second_eco_round.rst``), unless a row says otherwise.
 
 Views
 -----
@@ -42,7 +42,7 @@ unconstrained endpoint.
 The views of one revision belong together: its SDC names a register pin of its own netlist (see Port timing).
 Read in a fresh OpenROAD session with only the kit's LEF and Liberty beside them, the base views of R06 gave a
 worst setup slack of +0.010 ns (slow corner) and a worst hold slack of +0.064 ns (fast corner) in the functional
-mode, the figures of sign-off. Those of R07 were read alone by ``make check-handoff-sdc`` without a warning or an
+mode, the figures of sign-off. Those of R08 were read alone by ``make check-handoff-sdc`` without a warning or an
 unconstrained endpoint.
 
 Outline and pins
@@ -131,7 +131,7 @@ block's own insertion delay is then as follows.
 .. list-table::
    :header-rows: 1
 
-   * - figure (R07)
+   * - figure (R08)
      - slow
      - typical
      - fast
@@ -144,7 +144,7 @@ block's own insertion delay is then as follows.
      - 0.192 ns
      - 0.126 ns
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 2.209 ns
+     - 2.208 ns
      - 1.425 ns
      - 0.990 ns
    * - ``pclk`` mean arrival at the registers (sign-off)
@@ -163,8 +163,8 @@ Port timing
 Every output comes from a flop, every input is assumed driven by ``sg13g2_buf_4``, and every output is loaded
 with 20 fF. The budgets below are the external delays of the hand-off SDC, counted from the mean clock arrival at
 the block's registers rather than from the clock pin. The SDC expresses this with ``-reference_pin`` on a
-register clock pin whose arrival is nearest the mean at the slow and fast corners. In R07's views that is
-``u_map.g_row[0].bits[159]$_DFF_PN0_/CLK`` for ``clk`` and ``u_apb_reset.first_stage$_DFF_PN0_/CLK`` for ``pclk``. The budgets are what the chip must meet outside the block, and the timing models give the block's
+register clock pin whose arrival is nearest the mean at the slow and fast corners. In R08's views that is
+``u_map.g_row[0].bits[350]$_DFF_PN0_/CLK`` for ``clk`` and ``u_apb_reset.first_stage$_DFF_PN0_/CLK`` for ``pclk``. The budgets are what the chip must meet outside the block, and the timing models give the block's
 side of each port at each corner. Every minimum delay is 0 ns.
 
 .. list-table::
@@ -201,8 +201,8 @@ side of each port at each corner. Every minimum delay is 0 ns.
 
 ``rst_n`` and ``presetn`` have no clocked budget. Their paths to the reset synchronizers are bounded by 7.142 ns.
 The shift SDC keeps the functional ports at their functional budgets, so that every endpoint stays constrained.
-The block closed with -0.014 ns of setup slack at the slow corner on one internal path, which is open, and +0.056
-ns of hold slack at the fast corner (sign-off, R07). No port path is near its budget, but the chip must meet each
+The block closed with +0.111 ns of setup slack at the slow corner and +0.056 ns of hold slack at the fast corner
+(sign-off, R08). No port path is near its budget, but the chip must meet each
 budget as written.
 
 Resets
@@ -261,7 +261,7 @@ Every flop is a scan flop. The flow stitches nine chains by location and writes 
 
    * - chains
      - clock
-     - flops (R07)
+     - flops (R08)
      - ports
    * - 0 to 7
      - ``clk``
@@ -314,17 +314,17 @@ Figures of the respin:
    :header-rows: 1
 
    * - figure
-     - base (R07)
-     - respin
+     - base (R08)
+     - respin (R08)
    * - setup slack, slow corner (sign-off)
-     - -0.014 ns (open)
-     - -0.014 ns (open, the base's endpoint)
+     - +0.111 ns
+     - +0.111 ns
    * - hold slack, fast corner (sign-off)
      - +0.056 ns
      - +0.056 ns
    * - ``clk`` mean arrival, slow, typical, fast (sign-off)
-     - 2.209, 1.425, 0.990 ns
-     - 2.209, 1.425, 0.990 ns
+     - 2.208, 1.425, 0.990 ns
+     - 2.208, 1.425, 0.990 ns
    * - IR drop, worse rail
      - 0.098%
      - 0.098%

@@ -161,3 +161,30 @@ is standard cells without macros. A dash means the run did not reach that figure
      - 0
      - 0
      - 966,375 (with tree and repair)
+   * - E1, second ECO round on R07's routed database
+     - R08
+     - ECO stage
+     - +0.111 (flow's extraction)
+     - 0
+     - +0.036 (fast, flow's extraction)
+     - 0
+     - 0 (router)
+     - -
+   * - P4-a, capture registers sg13g2_sdfrbpq_2
+     - R08
+     - ECO stage, stopped
+     - -0.029 (flow's extraction)
+     - -
+     - +0.036 (fast, flow's extraction)
+     - 0
+     - 0 (router)
+     - -
+   * - second ECO round, make signoff, base
+     - R08
+     - GDS, sign-off, release
+     - +0.111 (sign-off)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 966,389 (with tree and repair)

@@ -11,82 +11,86 @@ of the cluster former and adds a sticky bit to `FIT_STATUS`.
 
 ![Routed base layout, made by make routed-picture](runs/routed.png) ![Spare groups, used ones in red, made by make spare-map](runs/spare_map.png)
 
-Neither revision is signed off. Run R07 (`make signoff` from a clean checkout, record
-`runs/r07_keepouts_and_respin.rst`) passes every sign-off check on both revisions but one: a single setup
-endpoint misses by 0.014 ns at the slow corner in both, and stands in `signoff/pending` with its cause. With that
-row both sign-offs end in SIGNOFF OPEN. The respin is frozen to the base as a metal-only change (no cell
-added, removed, resized or moved), proved equivalent to the patched RTL, and the layer comparison of the two GDS
-finds no change below Metal1. The project's own scripts pass on both layouts.
+Both revisions are signed off. Run R08 (`make signoff` from a clean checkout, record
+`runs/r08_second_eco_round.rst`) built both, and `signoff run --release` on its layouts gives SIGNOFF PASS for
+each (release 1.0, below). The respin is frozen to the base as a metal-only change (no cell added,
+removed, resized or moved), proved equivalent to the patched RTL, and the layer comparison of the two GDS finds
+no change below Metal1. The project's own scripts pass on both layouts.
 
 ## Targets and results
 
-Measured figures name the run (records in `runs/`) and the commit that made them. R07 built the base layout at
-commit e18324f; its sign-off and the respin ran at 0ade113 and 4ed97e5, which change only the steps after the
-base layout.
+Measured figures name the run (records in `runs/`) and the commit that made them. R08 is `make signoff` from a
+clean checkout at commit 9644268; the release runs followed at 9a2c669, which only empties the pending list.
+R08 built the same layout as R07 up to the ECO stage, figure for figure.
 
 ### Base revision
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 140 MHz (7.142 ns) at the slow corner, 0.21 ns setup uncertainty, 5% derate | setup slack -0.014 ns on 1 of 14,965 endpoints (pending), project margin +0.05 ns not met | R07 |
-| hold | 50 ps uncertainty, slow and fast corners | +0.056 ns at the fast corner, project margin +0.03 ns met | R07 |
-| APB clock | 40 MHz, 0.8 ns uncertainty, asynchronous | met | R07 |
-| merge loop slack | at least 0.6 ns | 4.171 ns, routed (`make check-timing-routed`) | R07 |
-| cells | about 33,000 (ceiling 66,000) | 31,850 logic cells with `FIT_ENGINES` = 1 (33,613 with buffers and ties) | R01, R07 |
-| throughput | cluster interval x engines at most 80 cycles | 68 x 1 = 68 | bench workload run, R07 |
+| core clock | 140 MHz (7.142 ns) at the slow corner, 0.21 ns setup uncertainty, 5% derate | setup slack +0.111 ns, project margin +0.05 ns met | R08 |
+| hold | 50 ps uncertainty, slow and fast corners | +0.056 ns at the fast corner, project margin +0.03 ns met | R08 |
+| APB clock | 40 MHz, 0.8 ns uncertainty, asynchronous | met | R08 |
+| merge loop slack | at least 0.6 ns | 4.171 ns, routed (`make check-timing-routed`) | R08 |
+| cells | about 33,000 (ceiling 66,000) | 31,850 logic cells with `FIT_ENGINES` = 1 (33,613 with buffers and ties) | R01, R08 |
+| throughput | cluster interval x engines at most 80 cycles | 68 x 1 = 68 | bench workload run, R08 |
 | fit engine occupancy | at most 72 cycles for eight strips, two refits | 67 by the schedule, 68 at the ports | R01 |
 | centroid latency | at most 22 cycles | 18 by construction | plan |
-| clock insertion | at most 2.7 ns at every corner | 2.437 ns slow, 1.569 ns typical, 1.090 ns fast (own script) | R07 |
-| clock skew | at most 0.6 ns over every flop and macro clock pin | 0.306 ns slow, 0.192 ns typical, 0.126 ns fast (own script) | R07 |
-| port registers | within 0.3 ns of the mean arrival | within 0.185 ns (own script, slow) | R07 |
-| outline | 1.6:1, 52% starting utilization; frozen die area 2,720,000 to 2,722,000 um2 (goal `die_area_um2`) | 2086.56 x 1304.10 um die (2,721,083 um2), 1.6, 0.5200 | R07 |
-| pin edges | hits top, records right, trigger and APB left, clk at the lower-left corner | as specified, clk 15.1 um from the corner | R07 (`make check-floorplan`) |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified | R07 |
-| IR drop | at most 3% per rail | 0.098% at 36.1 mW | R07 |
-| spare cells | about 2% of cell area, every cell within 100 um | 2.04%, farthest cell 92.8 um (placed) | R07 |
-| scan | full scan, chains by domain | 7,309 scan flops, 8 chains of 903 or 904 on `clk`, 1 of 79 on `pclk`, shifted in simulation | R07 |
-| DRC, LVS | clean | DRC no marker (without the density rules, which the chip's fill must meet), LVS clean | R07 |
-| slew, capacitance | Liberty limits at every corner | no pin over | R07 |
-| clock slew | at most 0.15 ns at the typical corner on every clock-tree pin | 0.120 ns (own script) | R07 |
+| clock insertion | at most 2.7 ns at every corner | 2.437 ns slow, 1.569 ns typical, 1.090 ns fast (own script) | R08 |
+| clock skew | at most 0.6 ns over every flop and macro clock pin | 0.306 ns slow, 0.192 ns typical, 0.126 ns fast (own script) | R08 |
+| port registers | within 0.3 ns of the mean arrival | within 0.185 ns (own script, slow) | R08 |
+| outline | 1.6:1, 52% starting utilization; frozen die area 2,720,000 to 2,722,000 um2 (goal `die_area_um2`) | 2086.56 x 1304.10 um die (2,721,083 um2), 1.6, 0.5200 | R08 |
+| pin edges | hits top, records right, trigger and APB left, clk at the lower-left corner | as specified, clk 15.1 um from the corner | R08 (`make check-floorplan`) |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as specified | R08 |
+| IR drop | at most 3% per rail | 0.098% at 36.1 mW | R08 |
+| spare cells | about 2% of cell area, every cell within 100 um | 2.04%, farthest cell 92.8 um (placed) | R08 |
+| scan | full scan, chains by domain | 7,309 scan flops, 8 chains of 903 or 904 on `clk`, 1 of 79 on `pclk`, shifted in simulation | R08 |
+| DRC, LVS | clean | DRC no marker (without the density rules, which the chip's fill must meet), LVS clean | R08 |
+| slew, capacitance | Liberty limits at every corner | no pin over | R08 |
+| clock slew | at most 0.15 ns at the typical corner on every clock-tree pin | 0.120 ns (own script) | R08 |
 
 ### Respin
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| function | the two changes, proved against the patched RTL | equivalence with the patched RTL's netlist passes (6 of 6); bench on the patched RTL 16 of 16, with the respin run `test=respin` | R07 |
-| metal only | no cell added, removed, resized or moved; nothing changed below Metal1 | frozen check 11 of 11 (goals of 0 cells added, removed, resized and moved); layer comparison: nothing below Metal1, Metal1 to Metal5 and Via1 to Via4 changed | R07 |
-| change size | each change under 30 gates, from spare cells | gap rule 3 gates, sticky bit 6 gates (groups 133 and 134) | R07 |
-| core clock | as the base | setup slack -0.014 ns on the base's endpoint (pending) | R07 |
-| hold | as the base | +0.056 ns at the fast corner | R07 |
-| DRC, LVS, IR drop, slew | as the base | DRC no marker (density rules not run), LVS clean, 0.098% IR drop, no pin over a limit; 21 nets rerouted | R07 |
-| own scripts | scan shift, four-state reset, clock report, floorplan check | all pass; scan 9 chains of 7,309 flops, insertion 2.437 ns slow | R07 |
+| function | the two changes, proved against the patched RTL | equivalence with the patched RTL's netlist passes (6 of 6); bench on the patched RTL 16 of 16, with the respin run `test=respin` | R08 |
+| metal only | no cell added, removed, resized or moved; nothing changed below Metal1 | frozen check 11 of 11 (goals of 0 cells added, removed, resized and moved); layer comparison: nothing below Metal1, Metal1 to Metal5 and Via1 to Via4 changed | R08 |
+| change size | each change under 30 gates, from spare cells | gap rule 3 gates, sticky bit 6 gates (groups 133 and 134) | R08 |
+| core clock | as the base | setup slack +0.111 ns | R08 |
+| hold | as the base | +0.056 ns at the fast corner | R08 |
+| DRC, LVS, IR drop, slew | as the base | DRC no marker (density rules not run), LVS clean, 0.098% IR drop, no pin over a limit; 21 nets changed, 28 routed again | R08 |
+| own scripts | scan shift, four-state reset, clock report, floorplan check | all pass; scan 9 chains of 7,309 flops, insertion 2.437 ns slow | R08 |
 
 ## Release 1.0
 
-Release 1.0 is not made, because the setup miss stands open. `signoff run signoff/heze_cfu.toml --release` on
-R07's layout ended `SIGNOFF FAIL heze_cfu (not signed off): 28 passed; failed: slack`, and on the respin
-`SIGNOFF FAIL heze_cfu_eco (not signed off): 29 passed; failed: slack`. The views of both revisions are written by `make handoff` and `make handoff REVISION=respin`, and
-`doc/integration.rst` gives the integration notes.
+Release 1.0 is commit 9a2c669 with the layouts of run R08, the `make signoff` of commit 9644268 from a clean
+checkout (9a2c669 only empties `signoff/pending`). In that run both sign-offs failed only on the pending rows of
+R07's setup miss, which nothing failed under any more. `signoff run signoff/heze_cfu.toml --release` and
+`signoff run signoff/heze_cfu_eco.toml --release` on R08's layouts at 9a2c669 gave
+
+    SIGNOFF PASS heze_cfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS heze_cfu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The release runs leave out the kit's extra DRC rules for a design of over 10,000 cells; R08's two sign-offs ran
+them without a marker. The density rules are not run (see Open). The views of both revisions are written by
+`make handoff` and `make handoff REVISION=respin`, and `doc/integration.rst` gives the integration notes.
 
 ## What is closed and what is open
 
 Closed: the specification and interface notes, the review table, the reference model and its cases, the full
 RTL at the planned size, the self-checking bench, coverage and mutants in CI, the constraints for both modes, the
 flow to GDS with keep-outs between the macros, capture registers at their SRAM pins and copies of two
-high-fanout registers, the ECO stage on the routed database, the metal-only respin as patches and an ECO script
-on the base's final database, the layer comparison, the spare map, the hand-off views and integration notes for
-both revisions.
+high-fanout registers, the ECO stage on the routed database with a second round that sizes against the routed
+wires, the project margins of +0.05 ns setup and +0.03 ns hold, the metal-only respin as patches and an ECO
+script on the base's final database, the layer comparison, the spare map, the hand-off views and integration
+notes for both revisions, and release 1.0.
 
 Open:
 
-- One setup endpoint misses by 0.014 ns in both revisions (`signoff/pending`). The dispatcher's read pointer
-  `strip_read[2]` drives 92 loads through five buffers. Copies of `strip_read`, as made for two other
-  registers, made the routed layout worse (trial P3-g in the R07 record), so the next attempt rebuilds that
-  buffer tree or sizes with the routed wires.
-- The project margins of +0.05 ns setup and +0.03 ns hold: hold is met, setup is not.
-- The routed repair still buffers 55 nets, none of them over a limit before it: capture-register outputs and
-  SRAM inputs at 75% of a limit. The detour class that it was written for is gone (no routed net over three times
-  its Steiner length).
+- The routed repair still buffers 55 nets, none of them over a limit before it: capture-register outputs (0.23
+  to 0.36 pF of channel wire from an `sg13g2_sdfrbpq_1`) and SRAM inputs at 75 to 80% of the slew limit, which
+  the stage's 75% threshold catches. The detour class that it was written for is gone (no routed net over three
+  times its Steiner length). Capture registers of drive strength 2 cut the count to 23 in trial P4-a (R08
+  record), but left a setup miss that the sizing-only second round cannot mend, so they were not adopted.
 - DRC runs without the kit's density rules, which the block cannot meet without the chip's metal fill (plan,
   Metal density; integration notes).
 
