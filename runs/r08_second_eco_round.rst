@@ -191,6 +191,16 @@ Course of the run
 * The release runs came from a checkout at 9a2c669 on the same build folder: the base's once its sign-off in
   ``make signoff`` had finished, the respin's once the whole run had.
 
+* R09 repeated ``make signoff`` in a fresh clone at 9a2c669, at 4 threads, beside the CI run. It ended without
+  a failure after 2 hours 47 minutes, with the same figures as R08 (setup +0.111 ns, hold +0.056 ns)::
+
+      SIGNOFF PASS heze_cfu: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+      SIGNOFF PASS heze_cfu_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+      RESULT PASS: 34 layers compared, 0 changed below Metal1, 9 changed at Metal1 and above, 0 device placements differ
+
+  Every own check passed on both layouts, and the layer comparison equals R08's. The lock check had no lock to
+  compare in that clone; it passed in the release runs.
+
 Not run or not met
 ------------------
 

@@ -188,3 +188,12 @@ is standard cells without macros. A dash means the run did not reach that figure
      - 0
      - 0
      - 966,389 (with tree and repair)
+   * - make signoff at the release commit, both revisions
+     - R08 (R09)
+     - GDS, sign-off
+     - +0.111 (sign-off)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 966,389 (with tree and repair)

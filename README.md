@@ -70,7 +70,8 @@ R07's setup miss, which nothing failed under any more. `signoff run signoff/heze
     SIGNOFF PASS heze_cfu: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS heze_cfu_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The release runs leave out the kit's extra DRC rules for a design of over 10,000 cells; R08's two sign-offs ran
+Run R09, `make signoff` from a clean checkout at 9a2c669 itself, ended without a failure: SIGNOFF PASS for both
+revisions, the layer comparison and every own check passing, with R08's figures. The release runs leave out the kit's extra DRC rules for a design of over 10,000 cells; R08's two sign-offs ran
 them without a marker. The density rules are not run (see Open). The views of both revisions are written by
 `make handoff` and `make handoff REVISION=respin`, and `doc/integration.rst` gives the integration notes.
 
@@ -110,7 +111,7 @@ It checks that the generated cases are current, runs signoff's lock, design, ben
 the design and bench checks of the respin on the patched RTL (`make eco-function`), takes the flow through
 placement with its checks (placement legality, constraints, floorplan and scan targets, timing), runs the checks
 that must fail on bad inputs, the early sign-off run on the placed database, the four-state reset simulation and
-the scan shift simulation. It took 19 minutes from a clean checkout with an empty HOME at commit 4ed97e5, beside two sign-off runs on the same machine.
+the scan shift simulation. It took 19 minutes from a clean checkout with an empty HOME at commit ddb0228, beside a `make signoff` run on the same machine.
 
 The flow stages are also targets of their own: `make synth`, `make floorplan`, `make place`, then `make backend`
 (clock tree, global and detailed route, the ECO stage on the routed database, GDS, copied to
