@@ -14,21 +14,29 @@ HANDOFF = $(if $(filter $(ROOT)/build/flow,$(FLOW_WORK)),$(ROOT)/build/heze_cfu,
 # Empty keeps the RTL default of the engine count.
 FIT_ENGINES ?=
 
-DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/design.json"))["files"]))' 2>/dev/null)
+# The derivative's targets (dual/flow.mk) point these at its own sources, settings and folders.
+DESIGN_JSON ?= $(ROOT)/design.json
+FLOW_CONFIG ?= $(ROOT)/flow/config.mk
+FLOW_CONFIG_FILES = $(ROOT)/flow/config.mk $(filter-out $(ROOT)/flow/config.mk,$(FLOW_CONFIG))
+LEVEL ?= heze_cfu
+EARLY_OUT ?= build/signoff/early
+
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 TOP_PARAMETERS = $(if $(FIT_ENGINES),VERILOG_TOP_PARAMS="FIT_ENGINES $(FIT_ENGINES)")
 
 # The flow constraints source the mode files by a path from the repository root, and Yosys's ABC hangs
 # under a long TMPDIR.
 ORFS = cd $(ROOT) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
   VERILOG_FILES="$(addprefix $(ROOT)/,$(DESIGN_FILES))" $(TOP_PARAMETERS)
 
 # STAMPS
 # The build folder outlives the checkout, so a stage is redone when the content of its inputs changes, not
 # their dates. Settings given on the command line count as inputs of synthesis.
-STAGE_SETTINGS = FLOW_HOME=$(FLOW_HOME) FIT_ENGINES=$(FIT_ENGINES) $(sort $(filter-out FLOW_WORK=% NUM_CORES=%,$(MAKEOVERRIDES)))
+STAGE_SETTINGS = FLOW_HOME=$(FLOW_HOME) FIT_ENGINES=$(FIT_ENGINES) $(sort $(filter-out FLOW_WORK=% NUM_CORES=% \
+  DESIGN_JSON=% FLOW_CONFIG=% LEVEL=% EARLY_OUT=% HANDOFF=% VERIFY_WORK=% TARGET=%,$(MAKEOVERRIDES)))
 STAMP = python3 $(ROOT)/flow/stamp.py --root $(ROOT) --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps \
-  --settings "$(STAGE_SETTINGS)"
+  --settings "$(STAGE_SETTINGS)" --design $(DESIGN_JSON) $(addprefix --config ,$(FLOW_CONFIG_FILES))
 
 CHECKED_MODES = flow func shift
 
@@ -36,7 +44,7 @@ CHECKED_MODES = flow func shift
   design-files
 
 design-files:
-	@test -n "$(DESIGN_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@test -n "$(DESIGN_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 
 # STAGES
 synth: design-files
@@ -86,7 +94,7 @@ test-check-floorplan:
 	$(ROOT)/tests/check_floorplan_fails.sh $(FLOW_WORK)
 
 early:
-	cd $(ROOT) && signoff run signoff/heze_cfu.toml --early $(HANDOFF)/placed.odb --out build/signoff/early
+	cd $(ROOT) && signoff run signoff/$(LEVEL).toml --early $(HANDOFF)/placed.odb --out $(EARLY_OUT)
 
 # The share of CI: the flow up to placement, its checks, the check that must fail and the early sign-off
 # run.
@@ -370,5 +378,7 @@ signoff-respin:
 
 # RESPIN, COMPARISON AND MAP
 include $(ROOT)/eco/source.mk
+include $(ROOT)/dual/source.mk
+include $(ROOT)/dual/flow.mk
 include $(ROOT)/flow/respin.mk
 include $(ROOT)/scripts/compare.mk

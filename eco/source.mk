@@ -13,24 +13,28 @@ ECO_BASE_BENCH = python3 $(ROOT)/eco/base_bench.py --root $(ROOT) -j $(NUM_CORES
 .PHONY: eco-source eco-function eco-base-bench eco-base-bench-bad
 
 # A hunk that needs fuzz or cannot be placed fails. One found at another line number by its exact context is
-# taken, since other notes may grow above the changed lines.
-eco-source:
-	@cd $(ROOT) && digest=$$( { cat $(ECO_PATCHES); find $(ECO_COPIED) -type f | sort | xargs sha256sum; } | sha256sum ) && \
-	if [ -d $(ECO_SOURCE) ] && [ "$$digest" = "$$(cat $(ECO_STAMP) 2>/dev/null)" ]; then \
-	  echo "eco-source: $(ECO_SOURCE) is current"; exit 0; \
+# taken, since other notes may grow above the changed lines. Arguments: the copy, its stamp, the patches.
+define patched_copy
+	@cd $(ROOT) && digest=$$( { cat $(3); find $(ECO_COPIED) -type f | sort | xargs sha256sum; } | sha256sum ) && \
+	if [ -d $(1) ] && [ "$$digest" = "$$(cat $(2) 2>/dev/null)" ]; then \
+	  echo "$@: $(1) is current"; exit 0; \
 	fi && \
-	rm -rf $(ECO_SOURCE) $(ECO_STAMP) && mkdir -p $(ECO_SOURCE)/tests && \
-	cp -r rtl tb model doc design.json $(ECO_SOURCE)/ && cp -r tests/cases $(ECO_SOURCE)/tests/ && \
-	for patch in $(ECO_PATCHES); do \
-	  echo "eco-source: $$patch"; \
-	  output=$$(patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCE) -i $$patch 2>&1); status=$$?; \
+	rm -rf $(1) $(2) && mkdir -p $(1)/tests && \
+	cp -r rtl tb model doc design.json $(1)/ && cp -r tests/cases $(1)/tests/ && \
+	for patch in $(3); do \
+	  echo "$@: $$patch"; \
+	  output=$$(patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -d $(1) -i $$patch 2>&1); status=$$?; \
 	  echo "$$output" | sed 's/^/  /'; \
 	  if [ $$status -ne 0 ] || echo "$$output" | grep -qi "fuzz\|failed\|reject"; then \
-	    echo "eco-source: $$patch does not apply exactly"; exit 1; \
+	    echo "$@: $$patch does not apply exactly"; exit 1; \
 	  fi; \
 	done && \
-	(cd $(ECO_SOURCE) && python3 model/gen_cases.py --check) && \
-	echo "$$digest" > $(ECO_STAMP)
+	(cd $(1) && python3 model/gen_cases.py --check) && \
+	echo "$$digest" > $(2)
+endef
+
+eco-source:
+	$(call patched_copy,$(ECO_SOURCE),$(ECO_STAMP),$(ECO_PATCHES))
 
 # The design and bench checks on the patched copy
 eco-function: eco-source

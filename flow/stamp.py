@@ -36,32 +36,34 @@ SCRIPTS = {
 }
 
 
-def config_sections(root):
+def config_sections(configs):
     parts = {stage: [] for stage in STAGES}
-    stage = "synth"
-    for line in (root / "flow" / "config.mk").read_text().splitlines():
-        heading = re.fullmatch(r"# ([A-Z][A-Z ]+)", line.strip())
-        if heading:
-            stage = SECTIONS.get(heading.group(1), "synth")
-        parts[stage].append(line)
+    for config in configs:
+        stage = "synth"
+        for line in config.read_text().splitlines():
+            heading = re.fullmatch(r"# ([A-Z][A-Z ]+)", line.strip())
+            if heading:
+                stage = SECTIONS.get(heading.group(1), "synth")
+            parts[stage].append(line)
     return {stage: "\n".join(lines) for stage, lines in parts.items()}
 
 
-def stage_inputs(root, settings):
-    design = json.loads((root / "design.json").read_text())
+def stage_inputs(root, settings, design_file, configs):
+    design = json.loads(design_file.read_text())
     claimed = {name for names in SCRIPTS.values() for name in names}
     backend = root / "flow" / "backend.mk"
     if backend.exists():
         claimed |= set(re.findall(r"scripts/([\w.]+\.tcl)", backend.read_text()))
     inputs = {stage: [] for stage in STAGES}
-    inputs["synth"] += [root / "design.json"] + [root / name for name in design["files"]]
+    # Of the design file, only the top and the RTL files are inputs: the bench's runs are not.
+    inputs["synth"] += [root / name for name in design["files"]]
     inputs["synth"] += sorted((root / "constraints").glob("*.sdc"))
     for script in sorted((root / "flow" / "scripts").glob("*.tcl")):
         if script.name not in claimed:
             inputs["synth"].append(script)
     for stage in STAGES:
         inputs[stage] += [root / "flow" / "scripts" / name for name in SCRIPTS[stage]]
-    sections = config_sections(root)
+    sections = config_sections(configs)
     digests = {}
     previous = ""
     for stage in STAGES:
@@ -69,6 +71,7 @@ def stage_inputs(root, settings):
         digest.update(sections[stage].encode())
         if stage == "synth":
             digest.update(settings.encode())
+            digest.update(json.dumps([design["top"], design["files"], design["inc"]]).encode())
         for path in inputs[stage]:
             digest.update(str(path.relative_to(root)).encode())
             digest.update(path.read_bytes())
@@ -85,9 +88,14 @@ def main():
     parser.add_argument("--results", type=Path, required=True)
     parser.add_argument("--stamps", type=Path, required=True)
     parser.add_argument("--settings", default="")
+    # The design file and flow configurations of a derivative; the base's by default.
+    parser.add_argument("--design", type=Path)
+    parser.add_argument("--config", type=Path, action="append")
     args = parser.parse_args()
 
-    digests = stage_inputs(args.root, args.settings)
+    design_file = args.design or args.root / "design.json"
+    configs = args.config or [args.root / "flow" / "config.mk"]
+    digests = stage_inputs(args.root, args.settings, design_file, configs)
     args.stamps.mkdir(parents=True, exist_ok=True)
     stamp = args.stamps / f"{args.stage}.sha256"
     pending = args.stamps / f"{args.stage}.pending"

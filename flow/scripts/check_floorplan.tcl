@@ -33,7 +33,8 @@ set spare_share {0.015 0.03}
 set spare_beside 50.0
 set bank_channel_density 0
 set queue_channel_density 50
-set pocket_open 300.0
+# The derivative opens a wider strip of its taller pocket, and names its width here.
+set pocket_open [expr {[info exists ::env(CHECK_POCKET_OPEN)] ? $::env(CHECK_POCKET_OPEN) : 300.0}]
 set capture_reach 60.0
 
 # DATABASE

@@ -1,0 +1,16 @@
+# DUAL-ENGINE DERIVATIVE
+# The base settings hold, but for those set below. The outline, macro places, pins, keep-outs, spare grid and
+# clock trunk are derived from the synthesized netlist and the placed macros by the same scripts.
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
+
+# PLACEMENT
+# repair_design works to 75% of each slew and capacitance limit at placement and global route, the share at
+# which the routed repair buffers a net, so that the routed repair finds only what routing changed.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 25
+
+# The pocket between bank 5 and the queue is 106 um taller than the base's, and the second engine needs
+# rows. An open strip of 470 um keeps the movable cells at the base's 61% of the rows that the keep-outs
+# leave (the plan derives it). The floorplan check holds the blockage to the same figure.
+export KEEPOUT_POCKET_OPEN = 470
+export CHECK_POCKET_OPEN = 470
