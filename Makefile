@@ -208,9 +208,26 @@ check-scan-bad:
 # The README's test command. CI runs it from a clean checkout.
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
-.PHONY: test cases-check function
+.PHONY: test test-function test-flow test-dual cases-check function
 
-test: cases-check function eco-function ci check-xreset check-xreset-bad placed-netlist check-scan check-scan-bad
+# Three independent parts run side by side: the function checks of both revisions, the base flow through
+# placement with the checks on its netlist, and the derivative's function checks, probe and early run.
+test: cases-check
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile -k -j3 test-function test-flow test-dual
+
+TEST_PART = $(MAKE) --no-print-directory -f $(ROOT)/Makefile
+
+test-function:
+	$(TEST_PART) function
+	$(TEST_PART) eco-function
+
+test-flow:
+	$(TEST_PART) ci
+	$(TEST_PART) check-xreset check-xreset-bad placed-netlist check-scan check-scan-bad
+
+test-dual:
+	$(TEST_PART) dual-function
+	$(TEST_PART) dual-early
 
 cases-check:
 	cd $(ROOT) && python3 model/gen_cases.py --check
@@ -235,7 +252,8 @@ detour-report:
 # runs/layout.png is made by this target from the placed database.
 LEF_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-PICTURE_WORK = $(ROOT)/build/picture
+PICTURE_WORK ?= $(ROOT)/build/picture
+PLACED_PICTURE ?= $(ROOT)/runs/layout.png
 
 .PHONY: placed-picture
 
@@ -244,7 +262,7 @@ placed-picture:
 	cp $(FLOW_RESULTS)/3_place.odb $(PICTURE_WORK)/3_place.odb
 	cd $(PICTURE_WORK) && echo "read_db 3_place.odb; write_def 3_place.def" > write_def.tcl && \
 	  openroad -threads 1 -no_init -exit write_def.tcl
-	$(PYTHON_EXE) $(ROOT)/scripts/placed_picture.py $(PICTURE_WORK)/3_place.def $(ROOT)/runs/layout.png $(LEF_FILES) --width 800
+	$(PYTHON_EXE) $(ROOT)/scripts/placed_picture.py $(PICTURE_WORK)/3_place.def $(PLACED_PICTURE) $(LEF_FILES) --width 800
 
 # HAND-OFF VIEWS
 # GDS, LEF and netlist from the final database, then parasitics and a Liberty view for each corner, and an
@@ -301,9 +319,11 @@ test-check-handoff-sdc:
 # runs/routed.png is made by this target from the final GDS, with the platform's layer colours.
 .PHONY: routed-picture
 
+ROUTED_PICTURE ?= $(ROOT)/runs/routed.png
+
 routed-picture:
 	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(HANDOFF)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	  $(ROOT)/runs/routed.png 900
+	  $(ROUTED_PICTURE) 900
 
 # SIGN-OFF
 # From a clean checkout to GDS, then the sign-off command and the project's own checks on the final layout. It

@@ -192,3 +192,79 @@ Considered and not adopted
   the macro clock pins, so our own script measures insertion and skew over every sink.
 * Starting utilization after scan replacement. Starting utilization is taken on the netlist that enters the
   floorplan. Growth from scan, the tree and repair is tracked in ``runs/``.
+
+Dual-engine derivative
+----------------------
+
+The derivative's plan (Dual-engine derivative note) changes the architecture, so it was read against the
+requirements in the same way, by a reviewer who had not written it and had only the requirements, the base plan,
+the derivative's plan and its limits. The rows below are the faults that the review showed, each with the
+change made before the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The clock slew was promised at the typical corner only. Slow insertion is 1.55 times typical in the base,
+       so a tree at 0.12 ns typical is near 0.19 ns at the slow corner.
+     - high
+     - Not a change of the tree: the specification's clock-slew limit is the sign-off command's, 0.15 ns at the
+       typical corner, and the constraints set no clock-path transition limit, which is what would bind the
+       slow corner. The plan now says so, and the clock report lists the pins over 0.15 ns at every corner and
+       mode.
+     - ``make clock-report`` on the derivative at the slow, typical and fast corners in both modes; the
+       ``clocks`` check of its sign-off
+   * - D2
+     - The insertion estimate (2.61 ns) left out the longer tree below the taps: the centre column's farthest
+       sinks are 140 um further from the hub, and engine 1's far end about 1,160 um. At 0.6 to 1.2 ns per mm of
+       tree that is 2.68 to 2.85 ns against the cap of 2.7 ns.
+     - medium
+     - The spine takes two segments of 904 um instead of three (``CLOCK_TRUNK_SEGMENT``), one buffer stage fewer
+       to every sink, about 0.06 ns net. The plan names the pocket's tap, re-estimates 2.60 ns with the extra
+       repeater, and names a fourth centre tap as the next step.
+     - ``make clock-report`` on the derivative, insertion and skew at every corner
+   * - D3
+     - The two engines need about 614,500 um2 of placed cells, and the band beside the pocket holds 484,600 um2
+       at a density of 0.66, so the engines cannot all sit where the plan drew them.
+     - medium
+     - The plan gives each area's open rows against its planned cells: engine 1 takes the pocket strip and part
+       of the centre column, engine 0 the lower centre and the corner under the left column. The wire figures
+       are taken from those areas (up to 0.9 mm).
+     - the first placement's report of each engine's place, and setup slack of the dispatcher and assembler
+       paths in its run record
+   * - D4
+     - The plan gave two distances for the load path (0.8 and 0.5 mm) and no budget, and did not rule out a chain
+       of ``result_ready`` into ``load_ready`` within one cycle.
+     - low
+     - The plan gives each crossing, up to 0.9 mm, against a budget of 6.5 ns after uncertainty, margin and
+       derate. ``load_ready`` and ``result_valid`` are register outputs, so no path chains the two handshakes.
+     - setup slack at sign-off, slow corner
+   * - D5
+     - The spare share falls to about 1.7 to 1.9% on the base's grid, under the specification's 2%.
+     - low
+     - Groups 122 um apart on each row instead of 140 (``SPARE_GROUP_PITCH``), about 181 groups and 2%.
+     - the spare-share and spare-reach items of ``make check-floorplan`` on the derivative
+   * - D6
+     - The outline's snap was not stated, and the centre column and pin pitch were off by 0.5 um and 0.2 um.
+     - low
+     - The plan states the snap (core height up to whole rows, die width up to whole sites at the aspect) and
+       gives the figures from the floorplan.
+     - the outline items of ``make check-floorplan`` on the derivative
+   * - D7
+     - The limits say that synthesis gives 54,000 cells with two engines, and the plan 49,536.
+     - low
+     - The plan says where each figure comes from: 54,000 is run R01's count with the earlier synthesis script,
+       49,536 the current one's.
+     - the ``size`` check of the derivative's sign-off against the ceiling of 108,000
+
+The review also asked what the plan left unstated. The plan now names the tap of each engine, the places of the
+dispatcher and the assembler, that the derivative has no metal-only revision planned but keeps the spares and the
+merge loop's slack, and how ``FIT_STATUS`` counts exhausted fits of both engines. The placement ratio of 1.324 is
+the base's, measured before the repairs at placement got their 25% margins, so the first placement measures the
+derivative's own.

@@ -24,3 +24,43 @@ dual-handoff: dual-source
 
 dual-run: dual-source
 	$(DUAL_MAKE) $(TARGET)
+
+# CI does not place the derivative, so its early run reads the synthesized netlist.
+.PHONY: dual-early
+
+dual-early: dual-synth
+	cd $(ROOT) && signoff run signoff/heze_cfu_dual.toml --early build/heze_cfu_dual/synth.v \
+	  --out build/signoff/heze_cfu_dual_early
+
+# SIGN-OFF
+# From the derivative's sources to GDS, then the project's own checks and hand-off views (the base's targets,
+# on the derivative's folders), and the sign-off command. A failing check or sign-off does not stop the run;
+# each is written to DUAL_FAILURES, and the run fails at the end. signoff-dual-from-eco starts from the routed
+# database.
+DUAL_FAILURES = $(ROOT)/build/dual/flow/own_check_failures.txt
+
+.PHONY: signoff-dual signoff-dual-from-eco signoff-dual-tail
+
+signoff-dual: dual-source
+	$(DUAL_MAKE) place
+	$(DUAL_MAKE) backend
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff-dual-tail
+
+signoff-dual-from-eco: dual-source
+	@for stage in eco finish gds layout; do \
+	  $(DUAL_MAKE) $$stage || exit 1; \
+	done
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile signoff-dual-tail
+
+signoff-dual-tail:
+	rm -f $(DUAL_FAILURES)
+	$(DUAL_MAKE) base-checks
+	cd $(ROOT) && signoff run signoff/heze_cfu_dual.toml -j $(NUM_CORES) || echo "signoff heze_cfu_dual" >> $(DUAL_FAILURES)
+	@if [ -s $(DUAL_FAILURES) ]; then echo "failed:"; cat $(DUAL_FAILURES); exit 1; fi
+
+# PICTURES
+.PHONY: dual-pictures
+
+dual-pictures:
+	$(DUAL_MAKE) placed-picture PICTURE_WORK=$(ROOT)/build/dual/picture PLACED_PICTURE=$(ROOT)/runs/dual_placed.png
+	$(DUAL_MAKE) routed-picture ROUTED_PICTURE=$(ROOT)/runs/dual_routed.png

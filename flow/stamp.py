@@ -18,9 +18,10 @@ OUTPUTS = {
               "3_5_place_dp.odb", "3_place.odb", "3_place.sdc"],
 }
 
-# Sections of flow/config.mk by stage. Lines before the first section and any section not named here count
-# for synthesis, so that a new setting reruns too much rather than too little.
-SECTIONS = {"FLOORPLAN": "floorplan", "PLACEMENT": "place"}
+# Sections of the flow configurations by stage. Lines before the first section and any section not named here
+# count for synthesis, so that a new setting reruns too much rather than too little. Settings of the clock tree
+# belong to the stages after placement, which have no stamp.
+SECTIONS = {"FLOORPLAN": "floorplan", "PLACEMENT": "place", "CLOCK TREE": None}
 
 # Scripts by stage. The checks are not inputs of any stage, nor are the scripts that flow/backend.mk names
 # for the clock tree and routing, nor those that only the stages after placement run (the ECO repair and
@@ -44,7 +45,8 @@ def config_sections(configs):
             heading = re.fullmatch(r"# ([A-Z][A-Z ]+)", line.strip())
             if heading:
                 stage = SECTIONS.get(heading.group(1), "synth")
-            parts[stage].append(line)
+            if stage is not None:
+                parts[stage].append(line)
     return {stage: "\n".join(lines) for stage, lines in parts.items()}
 
 

@@ -11,7 +11,8 @@ set trunk_master [$db findMaster sg13g2_buf_16]
 set gate_buffer_master [$db findMaster sg13g2_buf_16]
 set small_master [$db findMaster sg13g2_buf_4]
 set delay_master [$db findMaster sg13g2_buf_8]
-set longest_segment 750.0
+# The derivative's longer spine takes two segments instead of three, one buffer stage fewer to every sink.
+set longest_segment [expr {[info exists ::env(CLOCK_TRUNK_SEGMENT)] ? double($::env(CLOCK_TRUNK_SEGMENT)) : 750.0}]
 set delay_stages 2
 lassign $::env(CLOCK_MACRO_HALO) halo_x halo_y
 

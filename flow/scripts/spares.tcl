@@ -11,10 +11,11 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
+# The derivative sets a closer group pitch, since its cells stand denser on the core than the base's.
 set row_pitch 121.0
-set group_pitch 140.0
-set stagger 70.0
-set nearest_other 70.0
+set group_pitch [expr {[info exists ::env(SPARE_GROUP_PITCH)] ? double($::env(SPARE_GROUP_PITCH)) : 140.0}]
+set stagger [expr {$group_pitch / 2.0}]
+set nearest_other $stagger
 
 # Each tie cell keeps within the fanout limit of 8.
 set group_cells {

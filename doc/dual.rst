@@ -1,0 +1,301 @@
+Dual-engine derivative
+======================
+
+``heze_cfu_dual`` is the block with two fit engines, for a chip that needs one eight-strip cluster with two
+refits every 40 cycles. Its function is the production revision's: the gap rule of the respin (a gap is bridged
+only after a strip above the seed threshold) and the sticky bit ``FIT_STATUS[3]``. Ports, registers, clocks,
+modes and port budgets are those of the base revision, so ``doc/interface.rst`` holds for it with two engines.
+The top module keeps the name ``heze_cfu``.
+
+Sources
+-------
+
+The derivative has no RTL of its own. ``make dual-source`` copies the frozen sources to ``build/dual/src``,
+applies the respin's patches of ``eco/`` and then the patches of ``dual/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+   * - ``dual/rtl.patch``
+     - ``FIT_ENGINES`` of ``heze_cfu`` defaults to 2, so sign-off runs the copy with no parameter override
+   * - ``dual/bench.patch``
+     - the design file names the copy, and its runs play the derivative's cases
+
+The bench is the respin's. The engine count reaches the bench through the ID register, and the bench scales its
+pace checks by it. The sign-off configuration is ``signoff/heze_cfu_dual.toml``, which includes the
+specification's limits for the derivative (``signoff/heze_cfu_dual.limits.toml``): at most 108,000 cells, the
+base's clocks, modes and port budgets, and the goals ``bench_cluster_interval`` at most 40 and
+``bench_fit_engines`` equal to 2.
+
+With two engines the dispatcher hands each kept cluster to the first engine that can load it, and the record
+assembler takes results in dispatch order, so a short cluster that one engine finishes early waits for the long
+cluster dispatched before it on the other engine. The record order stays the cluster order of the window.
+
+Size and outline
+----------------
+
+The first synthesis of the derivative (Yosys, the base's script, slow corner) gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (R01, one engine)
+     - derivative
+   * - cells, with buffers and ties
+     - 33,613
+     - 49,536
+   * - logic cells, without buffers and ties
+     - 31,850
+     - 47,003
+   * - flops
+     - 7,167
+     - 9,040
+   * - clock gates
+     - 121
+     - 160
+   * - cell area without buffers (um2)
+     - 606,717
+     - 838,783
+   * - macro area (um2)
+     - 770,133
+     - 770,133
+
+The second engine adds 15,153 logic cells and 232,066 um2. The specification's ceiling of 108,000 cells is twice
+an earlier count of 54,000 with two engines (53,556 logic cells in run R01), made with the synthesis script that
+run R02 replaced. The count above is from the current script.
+
+The outline script (``flow/scripts/outline.tcl``) derives the outline from these figures as for the base:
+(838,783 + 770,133) / 0.52 = 3,094,069 um2 of core, with the die 1.6 times as wide as tall. It then rounds the
+core height up to whole rows of 3.78 um and the die width up to whole sites of 0.48 um at the same aspect, so
+the utilization can only fall, by at most one row across the die. That gives a core of 2235.84 x 1387.26 um and
+a die of 2256.00 x 1409.94 um (3,180,806 um2, aspect 1.6001), at a starting utilization of 0.5187, inside the
+floorplan check's tolerance of 0.005. The base's outline happened to land within 0.0001 of 0.52.
+
+Floorplan
+---------
+
+The arrangement is the base's, because the data flow is unchanged: hit pins on top over the centre column, the
+six banks in the two upper columns, the record queue in the lower right with its channel towards the record pins
+on the right edge, APB, registers and trigger logic under the bank column beside the left-edge pins, and ``clk``
+at the lower-left corner. The macro, pin, keep-out, spare and trunk scripts find every place from the core and
+the placed macros, so the base's layout comes out of them unchanged.
+
+.. code-block:: text
+
+    +------------------+----------------------------+------------------+
+    | bank 0   R0      |  hit pins (top)            | bank 4   R0      |
+    |  channel A       |  hit lanes, map, scanner   |  channel C       |
+    | bank 1   MX      |                            | bank 5   MX      |
+    | bank 2   R0      |  read mux, cluster former, +-------+          |
+    |  channel B       |  divider, dispatcher       | engine|  (kept   |
+    | bank 3   MX      |                            |   1   |   free)  |
+    |                  |  engine 0    assembler     |       |          |
+    +------------------+                            +-------+----------+
+    | APB, registers,  |                            | record queue R0  |
+    | trigger (left)   |                            |  channel D -> rec pins (right)
+    | clk corner       |  scan pins (bottom)        | record queue MX  |
+    +------------------+----------------------------+------------------+
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - base
+     - derivative
+   * - centre column
+     - between the macro columns' halos, as placed
+     - 636.7 um
+     - 805.8 um
+   * - below the left column
+     - core height - (4 x 136.97 + 2 x 120 + 12) - 12
+     - 469.5 um
+     - 575.4 um
+   * - pocket between bank 5 and the queue
+     - core height - 4 x 136.97 - 2 x 120, less two halos
+     - 469.5 um of rows
+     - 575.4 um of rows
+   * - channels A to D
+     - as the base
+     - 120 um
+     - 120 um
+   * - hit pins
+     - 34 pins a stream over a third of the centre column
+     - 6.1 um pitch
+     - 7.7 um pitch
+   * - record pins
+     - 66 pins over the 120 um of channel D's mouth
+     - 1.79 um pitch
+     - 1.79 um pitch
+
+Fit engines
+~~~~~~~~~~~
+
+The engines are not fenced. The timing-driven global placer keeps each engine's cells together, because nearly
+all their nets are internal, and the keep-outs decide which rows it may use. At the base's fill of 61%, the open
+rows hold the cells as follows (movable cells as placed, estimated from the base's run R06 and the synthesis
+above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - open rows (um2)
+     - holds at 61% (um2)
+     - planned contents
+   * - upper centre column, above the pocket band
+     - 327,000
+     - 200,000
+     - hit lanes, occupancy map, scanner
+   * - centre column beside the pocket
+     - 463,000
+     - 282,000
+     - read multiplexer, cluster former, divider, dispatcher (about 125,000), then engine 1's left part
+   * - open strip of the pocket
+     - 270,000
+     - 165,000
+     - engine 1
+   * - lower centre column, beside the queue
+     - 327,000
+     - 200,000
+     - record assembler, queue logic at channel D's mouth, engine 0
+   * - corner under the left column
+     - 404,000
+     - 246,000
+     - APB slave, registers and trigger logic (about 40,000), engine 0
+
+Each engine is about 307,000 um2 once placed (232,066 x 1.324), so neither fits in one area: engine 1 takes the
+pocket strip and about 140,000 um2 of the centre column beside it, and engine 0 the lower centre column and most
+of the corner under the left column. The dispatcher stays between the two at mid-height, and the assembler at
+the mouth of channel D below it. The first placement reports where each engine's cells landed.
+
+An engine talks to the rest of the block over few nets, and every crossing ends in a register within one cycle:
+
+* The dispatcher drives one shared load bus of 69 bits (strip offset, charge and time, and the window's t0,
+  velocity and cut) from registers, and each engine captures it in registers. From the dispatcher at mid-height
+  to the far side of either engine is up to 0.9 mm of wire.
+* ``load_ready`` is a register output of each engine. It reaches the dispatcher's hand-over logic, which drives
+  the dispatcher's own registers: one crossing of up to 0.9 mm.
+* ``result_valid`` is a register output. The assembler multiplexes it by dispatch order, and ``result_ready``
+  returns to the engine whose result it takes, where it moves the result register: two crossings of up to
+  0.7 mm each (the assembler sits below the dispatcher, closer to both engines). ``load_ready`` depends on
+  ``result_ready`` only through that engine's state register, so no path chains the two handshakes.
+
+The budget of a setup path at the slow corner is 7.142 - 0.21 (uncertainty) - 0.1 (the flow's margin) = 6.83 ns,
+about 6.5 ns after the 5% derate and up to 0.3 ns less where the skew works against it. A buffered Metal3 or
+Metal4 wire costs about 0.3 ns per mm at the slow corner with a repeater every 300 um, so 1.4 mm of wire and ten
+gates of logic (about 2.5 ns) take about 3 ns, half the budget. Hold on these paths is register to register and
+is repaired like any other.
+
+Keep-outs
+~~~~~~~~~
+
+The bank channels stay closed to the global placer and channel D is held at 50%, as in the base. The pocket is
+106 um taller than the base's and must now hold part of the second engine. We size its open strip so that the
+movable cells fill the same share of the open rows as in the base (61%, which routed clean at a placement density
+of 0.66):
+
+* The base's movable cells at placement were 1.324 times its synthesized area, so the derivative expects
+  838,783 x 1.324 = 1,110,600 um2.
+* The floorplan has 2,198,737 um2 of rows outside the macros and their halos.
+* For 61%, the keep-outs may take 2,198,737 - 1,110,600 / 0.61 = 378,000 um2. The three bank channels take
+  205,900 (96 um of rows over 714.9 um each) and channel D's half 34,300, which leaves 137,800 um2 of closed
+  pocket, or 240 um of its 714.9 um width at 575.4 um of rows.
+
+The open strip would be 475 um wide. We take 470 um (``KEEPOUT_POCKET_OPEN`` in ``flow/dual.mk``), so the far
+245 um of the pocket stay closed. A wire from the far end of the strip into channel C or D runs at most 940 um
+further than the straight line, so the first placement's detour report is read for the pocket's cells. The
+placement density stays 0.66.
+
+Clock tree
+----------
+
+The trunk script builds the base's trunk from the placed macros: a spine of ``sg13g2_buf_16`` along the bottom
+edge from the ``clk`` pin to the centre column and up to a hub at mid-height, three group buffers (left mouths,
+centre column, right mouths), one tap buffer for each region and sink kind, and two delay buffers behind every
+flop tap. The regions are the four channels (tapped at their mouths), the pocket (the right column's bay, tapped
+at its sinks' centroid moved to the point nearest the right group, so at its mouth), the corner under the left
+column, and the three thirds of the centre column. Engine 1 hangs on the pocket's tap and the middle third's,
+engine 0 on the lower third's and the corner's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - derivative
+   * - spine, pin to centre (x) and up to the hub (y)
+     - 1033 + 637 = 1670 um
+     - 1118 + 690 = 1808 um
+   * - spine segments (``CLOCK_TRUNK_SEGMENT``)
+     - 3 of 557 um (at most 750)
+     - 2 of 904 um (at most 950)
+   * - hub to the farthest tap (channel C's mouth)
+     - about 770 um
+     - about 830 um
+   * - tap to the farthest sink of a centre third
+     - about 960 um from the hub
+     - about 1,100 um from the hub
+   * - tap to the farthest sink of engine 1 (the pocket's far end)
+     - (no engine there)
+     - about 1,160 um from the hub
+
+A segment of double-width Metal4 or Metal5 has about 0.2 ohm and 0.22 fF per um. At 904 um that is 190 ohm and
+200 fF, which adds about 0.04 ns to the stage of its ``sg13g2_buf_16`` at the slow corner, while the stage saved
+by the second segment is about 0.1 ns. The spine of two segments is therefore about 0.06 ns faster than one of
+three, for every sink alike, and its slew stays near 0.13 ns at the slow corner.
+
+Below the taps, the tree builder repeats every 150 um (``CTS_BUF_DISTANCE``). The farthest sinks of the centre
+thirds and of the pocket lie 140 to 200 um further from their taps than the base's, which is one more repeater,
+about 0.1 ns at the slow corner, and the largest regions hold up to 1.3 times the base's sinks, which may add one
+level at the fanout limit of 8, about 0.12 ns. From the base's 2.437 ns (run R08, slow corner) the estimate is
+2.437 - 0.06 + 0.1 + 0.12 = 2.60 ns at the slow corner, 0.1 ns under the cap of 2.7 ns, with the fast and
+typical corners scaled alike (1.090 and 1.569 ns in the base). The skew limit is 0.6 ns (0.306 ns in the base),
+and the late sinks of engine 1 pull the mean arrival by a few tens of picoseconds, against 0.115 ns of room in
+the port registers' 0.3 ns (0.185 ns in the base). If the first tree exceeds 2.7 ns at any corner, the next
+step is a fourth tap in the centre column's middle third at engine 1's sinks, which shortens the longest tree
+below a tap by about 300 um (two repeaters).
+
+The specification's clock-slew limit is the sign-off command's, 0.15 ns at the typical corner on every clock
+pin. The constraints set no clock-path transition limit. The project's clock report reads the slew at every
+clock-tree pin at the slow, typical and fast corners in both modes and lists the pins over 0.15 ns at each.
+
+Power, spares, scan and layers
+------------------------------
+
+* Power grid as the base: Metal5 straps over the whole core and the macros, TopMetal1 straps as supply pins,
+  nothing on TopMetal2. The base dropped 0.098% at 36.1 mW. The derivative adds about a third of the cells and
+  a quarter of the flops, so its drop stays far under the 3% limit.
+* Spare groups on the base's staggered grid and along each channel, over the larger core. The base's grid
+  (rows 121 um apart, groups 140 um apart, alternate rows shifted by half a pitch) gave 135 groups of about
+  125 um2, 2.04% of 828,484 um2 of cells. On the derivative's core it would give about 158 groups, 1.7% of the
+  about 1,140,000 um2 of cells expected at placement. For about 2% (181 groups) the derivative sets groups
+  122 um apart on each row (``SPARE_GROUP_PITCH``), with the stagger and the least distance between groups at
+  half of that. The lattice's farthest point from a group then falls from 81 to 76 um, and every cell stays
+  within 100 um of a group. The floorplan check holds the share between 1.5 and 3%.
+* The derivative has no metal-only revision planned, since it carries the production function. It keeps the
+  spare groups and the merge loop's 0.6 ns of slack all the same, so that a later metal-only change can be made
+  as on the base.
+* Scan: the scan ports are the base's, so the chain count is too: eight chains on ``clk`` balanced to within
+  three flops, about 1,150 flops each (shift length), and the chain of 79 ``pclk`` flops. Full scan and clock
+  gating as the base.
+* ``FIT_STATUS[31:16]`` counts exhausted fits of both engines, by one or two in a cycle, and the sticky bit
+  ``FIT_STATUS[3]`` sets on either engine's exhausted fit.
+* Layers as the base: signals on Metal1 to Metal5, the grid on Metal5 and TopMetal1.
+
+Timing margins and repair
+-------------------------
+
+The derivative keeps the base's project margins: at least +0.05 ns of setup slack at the slow corner, +0.03 ns of
+hold slack at the fast corner, and 0.6 ns of slack on the merge loop, routed. The flow's repairs aim 0.1 ns above
+each, as in the base.
+
+In the base, the routed repair buffers every net at 75% of a slew or capacitance limit, while the repairs at
+placement and after the tree work to the limit itself. It therefore buffered 55 nets that were under every limit
+before it (run R08). The derivative runs the earlier repairs (``repair_design`` at placement and after global
+routing; the repair after the tree is a timing repair only) with a slew and a capacitance margin of 25% (``SLEW_MARGIN`` and ``CAP_MARGIN`` in
+``flow/dual.mk``), the same 75%, so that the routed repair finds only what routing changed. The run records give
+the count of routed-repair buffers for both.
