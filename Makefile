@@ -227,6 +227,7 @@ test-flow:
 
 test-dual:
 	$(TEST_PART) dual-function
+	$(TEST_PART) dual-probe dual-probe-bad
 	$(TEST_PART) dual-early
 
 cases-check:

@@ -1,14 +1,23 @@
-# DUAL-ENGINE DERIVATIVE, SOURCES AND FUNCTION
+# DUAL-ENGINE DERIVATIVE, SOURCES, FUNCTION AND PROBE
 # The derivative's sources are the frozen ones with the respin's patches and the derivative's own applied, in
 # build/dual/src. Its default engine count is two, so signoff runs it with no parameter override.
 DUAL_SOURCE = $(ROOT)/build/dual/src
 DUAL_STAMP = $(ROOT)/build/dual/src.sha256
-DUAL_PATCHES ?= $(ECO_PATCHES) $(addprefix $(ROOT)/dual/,rtl.patch bench.patch)
+DUAL_PATCHES ?= $(ECO_PATCHES) $(addprefix $(ROOT)/dual/,rtl.patch bench.patch model.patch cases.patch)
+DUAL_PROBE = python3 $(ROOT)/tests/dual_probe/run.py -j $(NUM_CORES)
 
-.PHONY: dual-source dual-function
+.PHONY: dual-source dual-function dual-probe dual-probe-bad
 
 dual-source:
 	$(call patched_copy,$(DUAL_SOURCE),$(DUAL_STAMP),$(DUAL_PATCHES))
 
 dual-function: dual-source
 	cd $(ROOT) && signoff run signoff/heze_cfu_dual.toml --only design,bench --out build/signoff/dual_function -j $(NUM_CORES)
+
+# Engine order, a full queue and a core reset with both engines at work, seen by a probe around the bench
+dual-probe: dual-source
+	$(DUAL_PROBE) --work $(ROOT)/build/dual/probe
+
+# The same runs on the respin's one-engine RTL, which must fail
+dual-probe-bad: dual-source eco-source
+	$(DUAL_PROBE) --rtl $(ROOT)/build/eco/src/design.json --work $(ROOT)/build/dual/probe_bad --expect-fail
