@@ -30,7 +30,7 @@ SCRIPTS = {
     "synth": ["synth.tcl"],
     "floorplan": ["outline.tcl", "tracks.tcl", "fastroute.tcl", "scan_replace.tcl", "macros.tcl", "pins.tcl",
                   "rows.tcl", "pdn.tcl"],
-    "place": ["keepouts.tcl", "global_place_post.tcl", "duplicate_registers.tcl", "capture_registers.tcl", "spares.tcl", "scan_chains.tcl", "resize_post.tcl",
+    "place": ["keepouts.tcl", "engine_regions.tcl", "global_place_post.tcl", "duplicate_registers.tcl", "capture_registers.tcl", "spares.tcl", "scan_chains.tcl", "resize_post.tcl",
               "detail_place_post.tcl"],
     None: ["check_placed.tcl", "check_floorplan.tcl", "check_timing.tcl", "eco_repair.tcl", "handoff.tcl",
              "respin_eco.tcl"],
