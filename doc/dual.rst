@@ -134,10 +134,8 @@ the placed macros, so the base's layout comes out of them unchanged.
 Fit engines
 ~~~~~~~~~~~
 
-The engines are not fenced. The timing-driven global placer keeps each engine's cells together, because nearly
-all their nets are internal, and the keep-outs decide which rows it may use. At the base's fill of 61%, the open
-rows hold the cells as follows (movable cells as placed, estimated from the base's run R06 and the synthesis
-above):
+At the base's fill of 61%, the open rows hold the cells as follows (movable cells as placed, estimated from the
+base's run R06 and the synthesis above):
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +168,20 @@ above):
 Each engine is about 307,000 um2 once placed (232,066 x 1.324), so neither fits in one area: engine 1 takes the
 pocket strip and about 140,000 um2 of the centre column beside it, and engine 0 the lower centre column and most
 of the corner under the left column. The dispatcher stays between the two at mid-height, and the assembler at
-the mouth of channel D below it. The first placement reports where each engine's cells landed.
+the mouth of channel D below it.
+
+Left to itself, the global placer spread both engines over these areas without shape and split engine 0 in two
+(run R11, trial D-P1). Each engine therefore gets a fence for the global placement alone
+(``flow/scripts/engine_regions.tcl``). A combinational cell belongs to an engine when every register in its
+fan-in cone is one of that engine's, which takes about 14,950 cells and 258,000 um2 into each. The fence is as
+tall as the pocket's rows for engine 1, ending at the pocket's open strip, and as tall as the corner under the
+left column for engine 0, starting 250 um from the left edge so that the APB side and the trigger logic keep the
+rows beside their pins. Each is wide enough for its cells at the placement density with 10% to spare, which
+comes to 746 um for engine 1 (x 1254 to 2001 um) and 750 um for engine 0 (x 260 to 1010 um). The fences are
+removed after the global placement, so that the repairs and the legalizer place buffers freely. The placer counts
+every soft blockage into each fence's fixed area (GPL-0301), so fixed fill cells stand in for the keep-outs
+during that placement. Three more control registers of each engine get copies, as ``a2_accumulate`` does in the
+base (``a2_use_na``, ``op_d``, ``a_negate``), since they started the worst paths of trial D-P5.
 
 An engine talks to the rest of the block over few nets, and every crossing ends in a register within one cycle:
 

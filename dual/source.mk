@@ -3,7 +3,7 @@
 # build/dual/src. Its default engine count is two, so signoff runs it with no parameter override.
 DUAL_SOURCE = $(ROOT)/build/dual/src
 DUAL_STAMP = $(ROOT)/build/dual/src.sha256
-DUAL_PATCHES ?= $(ECO_PATCHES) $(addprefix $(ROOT)/dual/,rtl.patch bench.patch model.patch cases.patch)
+DUAL_PATCHES ?= $(ECO_PATCHES) $(addprefix $(ROOT)/dual/,rtl.patch bench.patch model.patch cases.patch doc.patch)
 DUAL_PROBE = python3 $(ROOT)/tests/dual_probe/run.py -j $(NUM_CORES)
 
 .PHONY: dual-source dual-function dual-probe dual-probe-bad

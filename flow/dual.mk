@@ -35,6 +35,6 @@ export DUPLICATE_REGISTERS = g_engine*.u_engine.a2_accumulate g_engine*.u_engine
 export SPARE_GROUP_PITCH = 122
 
 # CLOCK TREE
-# A spine of 1808 um in two segments of 904 um, one buffer stage fewer than three segments of 603 um. The wire
-# of a segment adds under 0.05 ns, the stage saved about 0.1 ns at the slow corner (the plan derives both).
-export CLOCK_TRUNK_SEGMENT = 950
+# The centre column's taps cover halves of its thirds, and its gate taps hang on a group buffer of their own
+# (trial D-C1 of record R12: the trees from the gate taps to 72 gates in one third took 0.68 ns).
+export CLOCK_CENTRE_SPLIT = 1

@@ -11,8 +11,7 @@ set trunk_master [$db findMaster sg13g2_buf_16]
 set gate_buffer_master [$db findMaster sg13g2_buf_16]
 set small_master [$db findMaster sg13g2_buf_4]
 set delay_master [$db findMaster sg13g2_buf_8]
-# The derivative's longer spine takes two segments instead of three, one buffer stage fewer to every sink.
-set longest_segment [expr {[info exists ::env(CLOCK_TRUNK_SEGMENT)] ? double($::env(CLOCK_TRUNK_SEGMENT)) : 750.0}]
+set longest_segment 750.0
 set delay_stages 2
 lassign $::env(CLOCK_MACRO_HALO) halo_x halo_y
 
@@ -75,10 +74,19 @@ foreach column {left right} macros [list $left_macros $right_macros] {
 }
 set left_column_bottom [tcl::mathfunc::min {*}[lmap edges $left_macros {lindex $edges 1}]]
 lappend regions [list lower_left [list $core_left $core_bottom $left_edge [expr {$left_column_bottom - $halo_y}]] left {}]
+# The derivative's wider centre column, with twice the clock gates, is also split at its middle, and its
+# gate taps hang on a group buffer of their own, which keeps every group within the fanout limit.
+set centre_split [expr {[info exists ::env(CLOCK_CENTRE_SPLIT)] && $::env(CLOCK_CENTRE_SPLIT)}]
 set third [expr {($core_top - $core_bottom) / 3.0}]
 foreach part {0 1 2} label {lower middle upper} {
   set y0 [expr {$core_bottom + $part * $third}]
-  lappend regions [list centre_$label [list $left_edge $y0 $right_edge [expr {$y0 + $third}]] centre {}]
+  set y1 [expr {$y0 + $third}]
+  if {$centre_split} {
+    lappend regions [list centre_${label}_west [list $left_edge $y0 $centre_x $y1] centre {}]
+    lappend regions [list centre_${label}_east [list $centre_x $y0 $right_edge $y1] centre {}]
+  } else {
+    lappend regions [list centre_$label [list $left_edge $y0 $right_edge $y1] centre {}]
+  }
 }
 
 # SINKS
@@ -228,7 +236,7 @@ foreach column {left centre right} {
 set inset 10.0
 foreach region $regions {
   lassign $region name box column mouth
-  if {$mouth ne "" || ![dict exists $taps $name]} {
+  if {$mouth ne "" || ![dict exists $taps $name] || ($centre_split && $column eq "centre")} {
     continue
   }
   lassign $box x0 y0 x1 y1
@@ -239,6 +247,13 @@ foreach region $regions {
 }
 set report [open $::env(REPORTS_DIR)/clock_trunk.txt w]
 puts $report [format "%-18s %-7s %9s %9s %6s %6s %6s" tap column x y gates macros flops]
+if {$centre_split} {
+  lassign [dict get $columns centre] x y
+  set gate_group [add_buffer clock_trunk_centre_gates $trunk_master $x $y]
+  [$gate_group findITerm A] connect $hub_net
+  set gate_group_net [drive $gate_group clock_trunk_centre_gates_net]
+  lappend trunk_nets [$gate_group_net getName]
+}
 dict for {column location} $columns {
   lassign $location x y
   set group [add_buffer clock_trunk_$column $trunk_master $x $y]
@@ -263,7 +278,11 @@ dict for {column location} $columns {
         continue
       }
       set buffer [add_buffer clock_tap_${name}_$label $trunk_master $tap_x $tap_y]
-      [$buffer findITerm A] connect $group_net
+      if {$centre_split && $column eq "centre" && $kind eq "gate"} {
+        [$buffer findITerm A] connect $gate_group_net
+      } else {
+        [$buffer findITerm A] connect $group_net
+      }
       dict set ::clock_tap_places [$buffer getName] [list $tap_x $tap_y]
       set stages [expr {$kind eq "flop" ? $delay_stages : 0}]
       set net [drive $buffer [expr {$stages ? "clock_tap_${name}_${label}_chain_0" : "clock_tap_${name}_${label}_net"}]]
