@@ -225,19 +225,21 @@ change made before the first placement.
        sinks are 140 um further from the hub, and engine 1's far end about 1,160 um. At 0.6 to 1.2 ns per mm of
        tree that is 2.68 to 2.85 ns against the cap of 2.7 ns.
      - medium
-     - The spine takes two segments of 904 um instead of three (``CLOCK_TRUNK_SEGMENT``), one buffer stage fewer
-       to every sink, about 0.06 ns net. The plan names the pocket's tap, re-estimates 2.60 ns with the extra
-       repeater, and names a fourth centre tap as the next step.
-     - ``make clock-report`` on the derivative, insertion and skew at every corner
+     - The plan named the pocket's tap and a spine of two segments. The first tree (run R12, trial D-C1) read
+       2.965 ns at the tree, and the two segments saved nothing, so the spine is the base's again. The centre
+       column's taps now cover halves of its thirds, its gate taps hang on a group buffer of their own
+       (``CLOCK_CENTRE_SPLIT``), and trial D-C2 read 2.776 ns at the tree.
+     - ``make clock-report`` on the derivative's final layout, insertion and skew at every corner (run R12)
    * - D3
      - The two engines need about 614,500 um2 of placed cells, and the band beside the pocket holds 484,600 um2
        at a density of 0.66, so the engines cannot all sit where the plan drew them.
      - medium
      - The plan gives each area's open rows against its planned cells: engine 1 takes the pocket strip and part
        of the centre column, engine 0 the lower centre and the corner under the left column. The wire figures
-       are taken from those areas (up to 0.9 mm).
-     - the first placement's report of each engine's place, and setup slack of the dispatcher and assembler
-       paths in its run record
+       are taken from those areas (up to 0.9 mm). The first placement showed the engines unshaped and split
+       (run R11, trial D-P1), so each engine is fenced to those areas for the global placement.
+     - the engines' fan-in spreads and the placement repair in record R11 (+0.107 ns in trial D-P6), and
+       setup slack at sign-off
    * - D4
      - The plan gave two distances for the load path (0.8 and 0.5 mm) and no budget, and did not rule out a chain
        of ``result_ready`` into ``load_ready`` within one cycle.

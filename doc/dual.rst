@@ -225,50 +225,56 @@ Clock tree
 ----------
 
 The trunk script builds the base's trunk from the placed macros: a spine of ``sg13g2_buf_16`` along the bottom
-edge from the ``clk`` pin to the centre column and up to a hub at mid-height, three group buffers (left mouths,
-centre column, right mouths), one tap buffer for each region and sink kind, and two delay buffers behind every
-flop tap. The regions are the four channels (tapped at their mouths), the pocket (the right column's bay, tapped
-at its sinks' centroid moved to the point nearest the right group, so at its mouth), the corner under the left
-column, and the three thirds of the centre column. Engine 1 hangs on the pocket's tap and the middle third's,
-engine 0 on the lower third's and the corner's.
+edge from the ``clk`` pin to the centre column and up to a hub at mid-height, group buffers for the left mouths,
+the centre column and the right mouths, one tap buffer for each region and sink kind, and two delay buffers
+behind every flop tap. The regions are the four channels (tapped at their mouths), the pocket (the right column's
+bay, tapped at its mouth), the corner under the left column, and the centre column.
+
+The spine of the derivative is 1118 + 690 = 1808 um, against 1670 um in the base, in three segments of 603 um.
+A segment of double-width Metal4 or Metal5 has about 0.2 ohm and 0.22 fF per um, so its wire adds under 0.01 ns
+to its buffer's stage, and the spine reaches the hub at the base's time. Below the taps the tree builder repeats
+every 150 um (``CTS_BUF_DISTANCE``), and the hook after the tree pads every tree to the slowest one, so the
+insertion is set by the slowest gated tree: tap, tree to the clock gates, gate, gate buffer and the tree below it.
+
+The first tree of the derivative (run R12, trial D-C1, the base's three centre thirds) read 2.965 ns at the slow
+corner with placement parasitics, against 2.556 ns for the base's tree at the same stage and 2.437 ns for the
+base routed:
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - base
-     - derivative
-   * - spine, pin to centre (x) and up to the hub (y)
-     - 1033 + 637 = 1670 um
-     - 1118 + 690 = 1808 um
-   * - spine segments (``CLOCK_TRUNK_SEGMENT``)
-     - 3 of 557 um (at most 750)
-     - 2 of 904 um (at most 950)
-   * - hub to the farthest tap (channel C's mouth)
-     - about 770 um
-     - about 830 um
-   * - tap to the farthest sink of a centre third
-     - about 960 um from the hub
-     - about 1,100 um from the hub
-   * - tap to the farthest sink of engine 1 (the pocket's far end)
-     - (no engine there)
-     - about 1,160 um from the hub
+   * - stage, slow corner, placement parasitics
+     - base (R10)
+     - D-C1
+     - D-C2
+   * - hub output
+     - 0.733 ns
+     - 0.727 ns
+     - 0.73 ns
+   * - latest clock gate input
+     - 1.486 ns
+     - 1.750 ns
+     - 1.655 ns
+   * - latest gate buffer output
+     - 2.203 ns
+     - 2.630 ns
+     - 2.438 ns
+   * - insertion
+     - 2.556 ns
+     - 2.965 ns
+     - 2.776 ns
 
-A segment of double-width Metal4 or Metal5 has about 0.2 ohm and 0.22 fF per um. At 904 um that is 190 ohm and
-200 fF, which adds about 0.04 ns to the stage of its ``sg13g2_buf_16`` at the slow corner, while the stage saved
-by the second segment is about 0.1 ns. The spine of two segments is therefore about 0.06 ns faster than one of
-three, for every sink alike, and its slew stays near 0.13 ns at the slow corner.
-
-Below the taps, the tree builder repeats every 150 um (``CTS_BUF_DISTANCE``). The farthest sinks of the centre
-thirds and of the pocket lie 140 to 200 um further from their taps than the base's, which is one more repeater,
-about 0.1 ns at the slow corner, and the largest regions hold up to 1.3 times the base's sinks, which may add one
-level at the fanout limit of 8, about 0.12 ns. From the base's 2.437 ns (run R08, slow corner) the estimate is
-2.437 - 0.06 + 0.1 + 0.12 = 2.60 ns at the slow corner, 0.1 ns under the cap of 2.7 ns, with the fast and
-typical corners scaled alike (1.090 and 1.569 ns in the base). The skew limit is 0.6 ns (0.306 ns in the base),
-and the late sinks of engine 1 pull the mean arrival by a few tens of picoseconds, against 0.115 ns of room in
-the port registers' 0.3 ns (0.185 ns in the base). If the first tree exceeds 2.7 ns at any corner, the next
-step is a fourth tap in the centre column's middle third at engine 1's sinks, which shortens the longest tree
-below a tap by about 300 um (two repeaters).
+The centre column of the derivative holds 160 clock gates where the base has 121, over a column 170 um wider,
+and one centre third held 72 of them. The trees from the centre gate taps took 0.68 ns, against 0.42 ns in the
+base. The derivative therefore splits each centre third at the column's middle (six centre regions), taps each
+at its sinks' centroid, and hangs the six gate taps on a group buffer of their own
+(``CLOCK_CENTRE_SPLIT = 1``), so that the hub drives four groups and no group more than eight taps. Trial D-C2
+read 2.776 ns. In the base the routed insertion came out 0.12 ns under the estimate at the tree, so we expect
+about 2.65 ns routed, against the cap of 2.7 ns at every corner, with the fast and typical corners about 0.55
+and 0.74 times the slow one as in the base. The skew at the tree is 0.295 ns (limit 0.6 ns) and the port
+registers lie within 0.072 ns of the mean (limit 0.3 ns). A two-segment spine (segments of 904 um) was tried in
+D-C1 and reached the hub no earlier than three segments, because the longer wires slowed the edge at each
+buffer input (0.16 ns against 0.09 ns), so the spine stays as in the base.
 
 The specification's clock-slew limit is the sign-off command's, 0.15 ns at the typical corner on every clock
 pin. The constraints set no clock-path transition limit. The project's clock report reads the slew at every
