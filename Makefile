@@ -212,7 +212,9 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
 # Three independent parts run side by side: the function checks of both revisions, the base flow through
 # placement with the checks on its netlist, and the derivative's function checks, probe and early run.
+# The patched copies are made first, since parts of more than one run read them.
 test: cases-check
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile eco-source dual-source
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile -k -j3 test-function test-flow test-dual
 
 TEST_PART = $(MAKE) --no-print-directory -f $(ROOT)/Makefile
