@@ -145,7 +145,24 @@ eco: design-files
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_size ECO_STEP=size
+	$(MAKE) --no-print-directory -f $(ROOT)/Makefile eco-resize
 	@cat $(FLOW_REPORTS)/eco_after.txt $(FLOW_REPORTS)/eco_sized.txt
+
+# While the sizing leaves the worst setup slack of its own extraction under the project margin, it runs
+# again on its result, at most twice (run R12 of the derivative: -0.011 ns after the size round). The base
+# revision's size round ends above the margin, so its layout does not change.
+ECO_SETUP_MARGIN = 0.05
+
+.PHONY: eco-resize
+
+eco-resize: design-files
+	@for round in 1 2; do \
+	  setup=$$(awk '{print $$6}' $(FLOW_REPORTS)/eco_sized.txt); \
+	  test -n "$$setup" || { echo "eco-resize: no setup slack in $(FLOW_REPORTS)/eco_sized.txt"; exit 1; }; \
+	  awk -v slack=$$setup -v margin=$(ECO_SETUP_MARGIN) 'BEGIN { exit !(slack < margin) }' || break; \
+	  echo "eco-resize: setup $$setup ns is under the margin of $(ECO_SETUP_MARGIN) ns, sizing round $$round"; \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_resize_$$round ECO_STEP=resize || exit 1; \
+	done
 
 finish: design-files
 	$(ORFS) do-finish

@@ -2,12 +2,16 @@
 # each extraction that a round reads is made in a session of its own. ECO_STEP = extract writes the
 # parasitics of the routed database, ECO_STEP = repair reads them and writes 5_4_eco.odb with its own
 # extraction, and ECO_STEP = size reads that database and its extraction and writes 5_route.odb.
+# ECO_STEP = resize repeats the sizing on 5_route.odb and its own extraction, where the size round left the
+# setup slack under the project margin.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
-if {$step ni {extract repair size}} {
-  error "ECO: ECO_STEP must be extract, repair or size, not $step"
+if {$step ni {extract repair size resize}} {
+  error "ECO: ECO_STEP must be extract, repair, size or resize, not $step"
 }
-if {$step eq "size"} {
+if {$step eq "resize"} {
+  load_design 5_route.odb 5_route.sdc
+} elseif {$step eq "size"} {
   load_design 5_4_eco.odb 5_route.sdc
 } else {
   load_design 5_3_fillcell.odb 5_route.sdc
@@ -48,7 +52,7 @@ if {$step eq "extract"} {
   report_state before
   exit 0
 }
-set parasitics [dict get {repair before size after} $step]
+set parasitics [dict get {repair before size after resize sized} $step]
 foreach {corner scale} $corners {
   set spef $::env(OBJECTS_DIR)/eco_${parasitics}_$corner.spef
   if {![file readable $spef]} {
@@ -281,7 +285,7 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-set round [dict get {repair {5_4_eco.odb after} size {5_route.odb sized}} $step]
+set round [dict get {repair {5_4_eco.odb after} size {5_route.odb sized} resize {5_route.odb sized}} $step]
 lassign $round database tag
 orfs_write_db $::env(RESULTS_DIR)/$database
 
