@@ -234,7 +234,9 @@ test: cases-check
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile eco-source dual-source
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile -k -j3 test-function test-flow test-dual
 
-TEST_PART = $(MAKE) --no-print-directory -f $(ROOT)/Makefile
+# Each part runs its own steps one at a time: the flow's make rules for a stage's side outputs (2_1_floorplan.sdc)
+# fail under a parallel make.
+TEST_PART = $(MAKE) --no-print-directory -j1 -f $(ROOT)/Makefile
 
 test-function:
 	$(TEST_PART) function

@@ -340,3 +340,84 @@ Figures of the respin:
    * - SDC reference pins
      - as in Port timing
      - as the base
+
+Dual-engine derivative
+----------------------
+
+``heze_cfu_dual`` is the same block with two fit engines, for a chip that needs one eight-strip cluster with two
+refits every 40 cycles (Dual-engine derivative note). Its function is the production revision's: the respin's
+gap rule and ``FIT_STATUS[3]`` are in its netlist from the start, and ``ID`` reports two engines. Its top module
+is also named ``heze_cfu``, with the same ports, so its views replace the block's rather than stand beside
+them. Its figures come from run R12 (record ``runs/r12_dual_signoff.rst``).
+
+``make dual-handoff`` writes its views into ``build/heze_cfu_dual/views``, with the same file names as the base's,
+and checks its SDC in the same way. ``make signoff-dual`` builds it from a clean checkout and writes them too.
+
+The derivative differs from the base in the following, and in nothing else that integration sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (R10)
+     - derivative (R12)
+   * - die
+     - 2086.56 x 1304.10 um (2,721,083 um2)
+     - 2256.00 x 1409.94 um (3,180,806 um2)
+   * - cells at synthesis, logic cells
+     - 31,850
+     - 47,003
+   * - throughput, bench workload
+     - 68 cycles per eight-strip cluster with two refits
+     - 33.86 cycles
+   * - ``ID[3:0]`` (fit engines)
+     - 1
+     - 2
+   * - ``FIT_STATUS[3]``, ``FIT_STATUS[2:0]``
+     - reserved, engine 0 busy
+     - sticky exhausted fit, engines 0 and 1 busy
+@@DUAL_FIGURES@@
+
+Pins keep their edges, order and layers. Their positions follow the larger die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - position
+   * - ``clk``
+     - left
+     - y 15.12
+   * - ``rst_n``, ``pclk``, ``presetn``, ``apb_sel``, ``apb_enable``, ``apb_write``
+     - left
+     - y 45.78, 52.08, 57.96, 63.84, 69.72, 75.60
+   * - ``apb_addr[0]`` to ``[11]``, ``apb_wdata[0]`` to ``[31]``
+     - left
+     - y 81.48 to 147.00, 152.88 to 337.26
+   * - ``apb_rdata[0]`` to ``[31]``, ``apb_ready``, ``apb_slverr``
+     - left
+     - y 343.14 to 527.10, 533.40, 539.28
+   * - ``trig_close``, ``trig_slot[0]`` to ``[1]``, ``trig_busy[0]`` to ``[3]``
+     - left
+     - y 545.16, 551.04 to 556.92, 562.80 to 580.86
+   * - ``hit0_valid``, ``hit0_data[0]`` to ``[31]``, ``hit0_ready``
+     - top
+     - x 732.48, 740.16 to 978.24, 985.92
+   * - ``hit1_valid``, ``hit1_data[0]`` to ``[31]``, ``hit1_ready``
+     - top
+     - x 1001.28, 1008.96 to 1247.04, 1254.72
+   * - ``hit2_valid``, ``hit2_data[0]`` to ``[31]``, ``hit2_ready``
+     - top
+     - x 1270.08, 1277.76 to 1515.36, 1523.04
+   * - ``rec_data[0]`` to ``[63]``, ``rec_valid``, ``rec_ready``
+     - right (x 2255.64)
+     - y 262.92 down to 149.94, 264.60, 266.70
+   * - ``scan_en``, ``test_mode``
+     - bottom
+     - x 89.76, 139.68
+   * - ``scan_in[k]``, ``scan_out[k]``, k = 0 to 8
+     - bottom
+     - x 189.60 + 99.84 k and 239.52 + 99.84 k
+
+The supply pins are again the vertical TopMetal1 straps at a 75.6 um pitch over the whole die.
