@@ -185,6 +185,7 @@ clock-report: design-files
 	  done; \
 	done
 	@grep -h "^FAIL\|^PASS" $(FLOW_WORK)/reports/ihp-sg13g2/heze_cfu/base/clock_$(CLOCK_STAGE)_*.txt
+	@! grep -q "^FAIL" $(FLOW_WORK)/reports/ihp-sg13g2/heze_cfu/base/clock_$(CLOCK_STAGE)_*.txt
 
 # VERIFICATION
 # The placed database and its chain report are copied before use, since a flow run may rewrite them.

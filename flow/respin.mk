@@ -75,6 +75,7 @@ respin-clock-report: design-files
 	  done; \
 	done
 	@grep -h "^FAIL\|^PASS" $(RESPIN_REPORTS)/clock_6_final_*.txt
+	@! grep -q "^FAIL" $(RESPIN_REPORTS)/clock_6_final_*.txt
 
 # The floorplan is the base's, so the check reads the base's netlist and outline report. The check is
 # written for a placed database: on a final one, the base's as well as the respin's, it fails on the hold

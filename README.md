@@ -7,9 +7,13 @@ drift heights of each cluster with up to two outlier rejections, and sends 64-bi
 Configuration and status go through an APB port on its own clock. It is one flat block, `heze_cfu`, in IHP
 SG13G2 at 140 MHz, with eight two-port 256x32 SRAMs, full scan and clock gating. It comes in two revisions: the
 base revision for the engineering run, and a metal-only respin for the production run that changes the gap rule
-of the cluster former and adds a sticky bit to `FIT_STATUS`.
+of the cluster former and adds a sticky bit to `FIT_STATUS`. A derivative, `heze_cfu_dual`, carries two fit
+engines and the production function for one eight-strip cluster every 40 cycles, in an outline of its own
+(release 1.1).
 
 ![Routed base layout, made by make routed-picture](runs/routed.png) ![Spare groups, used ones in red, made by make spare-map](runs/spare_map.png)
+
+![Routed derivative, made by make dual-pictures](runs/dual_routed.png)
 
 Both revisions are signed off. Run R08 (`make signoff` from a clean checkout, record
 `runs/r08_second_eco_round.rst`) built both, and `signoff run --release` on its layouts gives SIGNOFF PASS for
