@@ -22,6 +22,10 @@ applies the respin's patches of ``eco/`` and then the patches of ``dual/``:
      - ``FIT_ENGINES`` of ``heze_cfu`` defaults to 2, so sign-off runs the copy with no parameter override
    * - ``dual/bench.patch``
      - the design file names the copy, and its runs play the derivative's cases
+   * - ``dual/model.patch``, ``dual/cases.patch``
+     - the generator's cases for two engines (``dual_order``, ``dual_drain``) and the files it writes
+   * - ``dual/doc.patch``
+     - the testbench and model notes of the copy list those cases and the probe
 
 The bench is the respin's. The engine count reaches the bench through the ID register, and the bench scales its
 pace checks by it. The sign-off configuration is ``signoff/heze_cfu_dual.toml``, which includes the
@@ -270,7 +274,7 @@ base. The derivative therefore splits each centre third at the column's middle (
 at its sinks' centroid, and hangs the six gate taps on a group buffer of their own
 (``CLOCK_CENTRE_SPLIT = 1``), so that the hub drives four groups and no group more than eight taps. Trial D-C2
 read 2.776 ns. In the base the routed insertion came out 0.12 ns under the estimate at the tree, so we expect
-about 2.65 ns routed, against the cap of 2.7 ns at every corner, with the fast and typical corners about 0.55
+about 2.65 ns routed (run R12 measured 2.689 ns), against the cap of 2.7 ns at every corner, with the fast and typical corners about 0.55
 and 0.74 times the slow one as in the base. The skew at the tree is 0.295 ns (limit 0.6 ns) and the port
 registers lie within 0.072 ns of the mean (limit 0.3 ns). A two-segment spine (segments of 904 um) was tried in
 D-C1 and reached the hub no earlier than three segments, because the longer wires slowed the edge at each
@@ -314,5 +318,10 @@ In the base, the routed repair buffers every net at 75% of a slew or capacitance
 placement and after the tree work to the limit itself. It therefore buffered 55 nets that were under every limit
 before it (run R08). The derivative runs the earlier repairs (``repair_design`` at placement and after global
 routing; the repair after the tree is a timing repair only) with a slew and a capacitance margin of 25% (``SLEW_MARGIN`` and ``CAP_MARGIN`` in
-``flow/dual.mk``), the same 75%, so that the routed repair finds only what routing changed. The run records give
-the count of routed-repair buffers for both.
+``flow/dual.mk``), the same 75%, so that the routed repair finds only what routing changed. In run R12 the routed repair
+buffered 28 nets, against 55 in the base's run R10.
+
+Where the ECO stage's size round leaves the worst setup slack of its own extraction under the project margin,
+the sizing runs again on its own result, at most twice (``make eco-resize``). The base's size round ends at
++0.111 ns and skips it. In run R12 the derivative's ended at -0.011 ns, and the two extra rounds reached
++0.001 ns at sign-off, so the derivative misses the project margin by 0.049 ns.

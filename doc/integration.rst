@@ -348,7 +348,8 @@ Dual-engine derivative
 refits every 40 cycles (Dual-engine derivative note). Its function is the production revision's: the respin's
 gap rule and ``FIT_STATUS[3]`` are in its netlist from the start, and ``ID`` reports two engines. Its top module
 is also named ``heze_cfu``, with the same ports, so its views replace the block's rather than stand beside
-them. Its figures come from run R12 (record ``runs/r12_dual_signoff.rst``).
+them. Its figures come from run R12 (record ``runs/r12_dual_signoff.rst``), and the base's in the table below from run
+R10, which rebuilt release 1.0 with R08's figures.
 
 ``make dual-handoff`` writes its views into ``build/heze_cfu_dual/views``, with the same file names as the base's,
 and checks its SDC in the same way. ``make signoff-dual`` builds it from a clean checkout and writes them too.
@@ -376,7 +377,36 @@ The derivative differs from the base in the following, and in nothing else that 
    * - ``FIT_STATUS[3]``, ``FIT_STATUS[2:0]``
      - reserved, engine 0 busy
      - sticky exhausted fit, engines 0 and 1 busy
-@@DUAL_FIGURES@@
+   * - setup slack, slow corner (sign-off)
+     - +0.111 ns
+     - +0.001 ns
+   * - hold slack, fast corner (sign-off)
+     - +0.056 ns
+     - +0.057 ns
+   * - ``clk`` insertion, slow, typical, fast (clock script)
+     - 2.437, 1.569, 1.090 ns
+     - 2.689, 1.732, 1.195 ns
+   * - ``clk`` skew, slow, typical, fast (clock script)
+     - 0.306, 0.192, 0.126 ns
+     - 0.405, 0.271, 0.184 ns
+   * - ``clk`` mean arrival at the registers, slow (sign-off)
+     - 2.208 ns
+     - 2.413 ns
+   * - port registers from the mean, slow
+     - within 0.185 ns
+     - within 0.119 ns
+   * - power on the workload, typical (clock, sequential, combinational, macros)
+     - 36.13 mW (18.39, 12.58, 5.08, 0.08)
+     - 55.41 mW (26.80, 18.09, 10.35, 0.18)
+   * - IR drop, worse rail
+     - 0.098%
+     - 0.096% (1.16 mV)
+   * - scan chains
+     - 8 of 903 or 904 on ``clk``, 79 on ``pclk``
+     - 8 of 1,146 or 1,147 on ``clk`` (9,248 scan flops in all), 79 on ``pclk``
+   * - four-state reset simulation of the final netlist
+     - passes
+     - fails, ``rec_valid`` unknown from 1,207 ns (open; the RTL passes)
 
 Pins keep their edges, order and layers. Their positions follow the larger die:
 

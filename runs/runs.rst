@@ -197,3 +197,48 @@ is standard cells without macros. A dash means the run did not reach that figure
      - 0
      - 0
      - 966,389 (with tree and repair)
+   * - make signoff from a clean checkout, both revisions, beside the derivative
+     - R10
+     - GDS, sign-off
+     - +0.111 (sign-off)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 966,389 (with tree and repair)
+   * - derivative D-P1, unguided placement
+     - R11
+     - placement repair, stopped
+     - -2.726
+     - -2,632
+     - -
+     - -
+     - -
+     - -
+   * - derivative D-P5, fenced placement, buffers removed
+     - R11
+     - detailed placement
+     - -0.592 (repair)
+     - -74.4
+     - -
+     - -
+     - -
+     - -
+   * - derivative D-P6, fenced placement, register copies
+     - R11
+     - detailed placement
+     - +0.107 (repair), -0.103 (placed)
+     - -0.29 (placed)
+     - -
+     - -
+     - -
+     - -
+   * - derivative, make signoff-dual from a clean checkout
+     - R12
+     - GDS, sign-off
+     - +0.001 (sign-off)
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 1,335,598 (with tree and repair)

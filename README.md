@@ -25,7 +25,10 @@ no change below Metal1. The project's own scripts pass on both layouts.
 
 Measured figures name the run (records in `runs/`) and the commit that made them. R08 is `make signoff` from a
 clean checkout at commit 9644268; the release runs followed at 9a2c669, which only empties the pending list.
-R08 built the same layout as R07 up to the ECO stage, figure for figure.
+R08 built the same layout as R07 up to the ECO stage, figure for figure. Run R10, `make signoff` from a clean
+checkout at commit 83761d7 beside the derivative's run, rebuilt both revisions with R08's figures, SIGNOFF PASS
+for each and the layer comparison passing (record `runs/r10_release_rebuild.rst`), and `runs/signoff.csv` was
+renewed with `--record` on its layouts.
 
 ### Base revision
 
@@ -64,6 +67,35 @@ R08 built the same layout as R07 up to the ECO stage, figure for figure.
 | DRC, LVS, IR drop, slew | as the base | DRC no marker (density rules not run), LVS clean, 0.098% IR drop, no pin over a limit; 21 nets changed, 28 routed again | R08 |
 | own scripts | scan shift, four-state reset, clock report, floorplan check | all pass; scan 9 chains of 7,309 flops, insertion 2.437 ns slow | R08 |
 
+### Dual-engine derivative
+
+`heze_cfu_dual`, configuration `signoff/heze_cfu_dual.toml` with the specification's limits
+`signoff/heze_cfu_dual.limits.toml`. R12 is `make signoff-dual` from a clean checkout at commit ba9166b, brought
+to 5c3d5f1 for the ECO stage's extra sizing rounds and what follows them (record `runs/r12_dual_signoff.rst`).
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| throughput | one eight-strip cluster with two refits every 40 cycles, two engines | 33.86 cycles, `ID` reports 2 engines (goals `bench_cluster_interval`, `bench_fit_engines`) | R12 |
+| function | the production revision's, with two engines | bench 16 of 16 on the derivative's sources, with its own cases; the probe sees records held for order, both engines working when the queue fills and at a core reset in mid-traffic (`make dual-probe`) | R12, CI |
+| cells | at most 108,000 | 47,003 logic cells at synthesis (49,536 with buffers and ties); 74,579 placed cells, 1,335,598 um2, 4.419 m of wire at the end | R12 |
+| core clock | 140 MHz at the slow corner, 0.21 ns uncertainty, 5% derate | setup slack +0.001 ns (sign-off); project margin +0.05 ns not met | R12 |
+| hold | 50 ps, slow and fast | +0.057 ns at the fast corner, project margin +0.03 ns met | R12 |
+| merge loop slack | at least 0.6 ns | 3.651 ns, routed | R12 |
+| clock insertion | at most 2.7 ns at every corner | 2.689 ns slow, 1.732 ns typical, 1.195 ns fast (own script) | R12 |
+| clock skew | at most 0.6 ns | 0.405 ns slow, 0.271 ns typical, 0.184 ns fast (own script) | R12 |
+| port registers | within 0.3 ns of the mean | within 0.119 ns (slow) | R12 |
+| clock slew | at most 0.15 ns at the typical corner on every clock-tree pin | 0.152 ns on one pin of 17,491 (`clock_tap_centre_lower_east_flops/A`, own script), not met; sign-off's `clocks` check passes | R12 |
+| outline | 1.6:1, 52% starting utilization | 2256.00 x 1409.94 um die (3,180,806 um2), 1.6001, 0.5187 | R12 |
+| pin edges | as the base | as specified, clk 15.1 um from the corner | R12 |
+| layers | as the base | as specified | R12 |
+| IR drop | at most 3% per rail | 0.096% at 55.4 mW | R12 |
+| spare cells | about 2% of cell area, every cell within 100 um | 181 groups, 1.97%, farthest cell 86.8 um (placed) | R12 |
+| scan | full scan, balanced chains | 9,248 scan flops: 8 chains of 1,146 or 1,147 on `clk` (shift length 1,147), 1 of 79 on `pclk`, shifted in simulation | R12 |
+| four-state reset | no control output unknown after reset | passes on the derivative's RTL; fails on its final netlist (`rec_valid` unknown from 1,207 ns), not met | R12 |
+| DRC, LVS | clean | DRC no marker (without the density rules, as the base), LVS clean | R12 |
+| routed repair | only what routing changed | 28 nets buffered (55 in the base), 12 capture-register outputs and 14 SRAM data inputs behind hold buffers | R12 |
+| power | | 55.41 mW at the typical corner on the workload: clock network 26.80, sequential 18.09, combinational 10.35, macros 0.18 mW (base, R10: 36.13 = 18.39 + 12.58 + 5.08 + 0.08) | R12 |
+
 ## Release 1.0
 
 Release 1.0 is commit 9a2c669 with the layouts of run R08, the `make signoff` of commit 9644268 from a clean
@@ -79,6 +111,11 @@ revisions, the layer comparison and every own check passing, with R08's figures.
 them without a marker. The density rules are not run (see Open). The views of both revisions are written by
 `make handoff` and `make handoff REVISION=respin`, and `doc/integration.rst` gives the integration notes.
 
+## Release 1.1
+
+Release 1.1 adds the dual-engine derivative beside the two revisions of release 1.0, which stay as they are.
+@@RELEASE_LINE@@
+
 ## What is closed and what is open
 
 Closed: the specification and interface notes, the review table, the reference model and its cases, the full
@@ -87,9 +124,23 @@ flow to GDS with keep-outs between the macros, capture registers at their SRAM p
 high-fanout registers, the ECO stage on the routed database with a second round that sizes against the routed
 wires, the project margins of +0.05 ns setup and +0.03 ns hold, the metal-only respin as patches and an ECO
 script on the base's final database, the layer comparison, the spare map, the hand-off views and integration
-notes for both revisions, and release 1.0.
+notes for both revisions, and release 1.0. For the derivative: its sources as patches, its cases and probe, its
+plan and the plan's review, the fenced placement of its engines, the split centre trunk, its flow to GDS and
+sign-off, its hand-off views and integration notes.
 
 Open:
+
+- Derivative: setup slack at the slow corner is +0.001 ns at sign-off, under the project margin of +0.05 ns. The worst
+  path runs from engine 1's `op_d` through multiplier B's partial products with 0.26 ns of clock skew against
+  it, and the ECO stage's sizing rounds found nothing more to size (R12 record).
+- Derivative: one clock-tree pin at 0.152 ns at the typical corner, over 0.15 ns: the centre group buffer's
+  branch to the lower east tap, which stands at its sinks' centroid about 500 um away. Sign-off's `clocks`
+  check passes.
+- Derivative: the four-state reset simulation fails on the final netlist (`rec_valid` unknown from 1,207 ns),
+  while it passes on the derivative's RTL and sign-off's two-state netlist runs pass (gatesim 24 of 24). The
+  unknown reaches the record path through the scanner's read word, with every bank's read data unknown by then;
+  the cause is not found.
+- Derivative: routed nets over three times their Steiner length 2 (6 over twice, worst ratio 3.44, a tie net).
 
 - The routed repair still buffers 55 nets, none of them over a limit before it: capture-register outputs (0.23
   to 0.36 pF of channel wire from an `sg13g2_sdfrbpq_1`) and SRAM inputs at 75 to 80% of the slew limit, which
@@ -111,11 +162,14 @@ The test command, which CI runs from a clean checkout (`.ci/run`):
 
     make test
 
-It checks that the generated cases are current, runs signoff's lock, design, bench, coverage and mutants checks,
-the design and bench checks of the respin on the patched RTL (`make eco-function`), takes the flow through
-placement with its checks (placement legality, constraints, floorplan and scan targets, timing), runs the checks
-that must fail on bad inputs, the early sign-off run on the placed database, the four-state reset simulation and
-the scan shift simulation. It took 19 minutes from a clean checkout with an empty HOME at commit ddb0228, beside a `make signoff` run on the same machine.
+It checks that the generated cases are current and makes the patched copies, then runs three parts side by side:
+signoff's lock, design, bench, coverage and mutants checks and the design and bench checks of the respin on the
+patched RTL (`make eco-function`); the flow through placement with its checks (placement legality, constraints,
+floorplan and scan targets, timing), the checks that must fail on bad inputs, the early sign-off run on the
+placed database, the four-state reset simulation and the scan shift simulation; and the derivative's design and
+bench checks (`make dual-function`), its probe and the probe's bad input (`make dual-probe dual-probe-bad`) and
+its early run on its synthesized netlist (`make dual-early`). It took 16 minutes (968 s) from a clean checkout
+with an empty HOME at commit 6acfe8d, beside the sign-off of run R12 and a `--record` run on the same machine.
 
 The flow stages are also targets of their own: `make synth`, `make floorplan`, `make place`, then `make backend`
 (clock tree, global and detailed route, the ECO stage on the routed database, GDS, copied to
@@ -125,12 +179,19 @@ the ECO on the base's final database, copied to `build/heze_cfu_eco`). `make sig
 clean checkout, the project's own scripts on both layouts, both sign-offs, `make gds-compare` and
 `make spare-map`. `make signoff-from-eco` does the same from the base's routed database.
 
+The derivative has targets of its own: `make dual-source` (its patched sources under `build/dual/src`),
+`make dual-function`, `make dual-probe`, `make dual-synth`, `make dual-place`, `make dual-backend`,
+`make dual-handoff` (its views under `build/heze_cfu_dual/views`), `make dual-pictures`, and
+`make signoff-dual`, which builds it from a clean checkout to GDS in `build/dual/flow`, runs the project's own
+checks on it and its sign-off. `make dual-run TARGET=...` runs any base target on the derivative's folders.
+
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `heze_cfu.sv` is the top |
 | `tb/` | the self-checking testbench |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `eco/` | the respin's changes as patches, their make fragment, and the gate-level patch of spare cells |
+| `dual/` | the derivative's changes as patches (engine count, bench runs, model and cases, notes) and its make fragments |
 | `tests/` | own checks (reset, scan shift, floorplan and layer-comparison failures, hand-off SDC) and their inputs |
 | `constraints/` | SDC for the `func` and `shift` modes and the flow |
 | `flow/` | flow settings, hook scripts and the respin's ECO stage |
