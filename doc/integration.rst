@@ -406,7 +406,7 @@ The derivative differs from the base in the following, and in nothing else that 
      - 8 of 1,146 or 1,147 on ``clk`` (9,248 scan flops in all), 79 on ``pclk``
    * - four-state reset simulation of the final netlist
      - passes
-     - fails, ``rec_valid`` unknown from 1,207 ns (open; the RTL passes)
+     - passes
 
 Pins keep their edges, order and layers. Their positions follow the larger die:
 

@@ -91,14 +91,29 @@ Own checks
    * - ``make check-scan``, ``check-scan-bad``
      - 9 chains of 9,248 flops shifted exactly; the netlist with two scan inputs swapped fails on 2 chains
    * - ``make check-xreset``
-     - fails: ``rec_valid`` unknown from 1,207 ns, 20 errors. The same simulation of the derivative's RTL
-       passes (12 records). In a dump of the netlist run, the first control nets to turn unknown after the
-       window's close are the scanner's read word (1,139 ns, with every bank's read data unknown), then the
-       cluster former's ``divide_valid`` (1,168 ns), the dispatcher's order-row gate enables and from there
-       clock gates of the dispatcher, divider, map and queue. The cause is not found.
+     - failed in the run: ``rec_valid`` unknown from 1,207 ns, 20 errors, while the derivative's RTL passed.
+       See below.
    * - ``make dual-handoff``
      - views written, both SDC files read alone without a warning or an unconstrained endpoint, and the bad
        inputs fail as they must
+
+Four-state reset simulation
+---------------------------
+
+In a dump of the failing netlist run, the first register to go wrong was the scanner's ``close_slot``. It takes
+``trig_slot`` every cycle, and ``queue_slot`` takes ``close_slot`` one cycle after an accepted close. The bench
+makes ``trig_slot`` unknown 1 ns after the close's edge, so ``close_slot`` is unknown from the next edge, and
+``queue_slot`` took that unknown at the same edge. From there the scan read every bank at an unknown address,
+and the unknowns reached ``divide_valid`` (1,168 ns), the dispatcher's clock gates and ``rec_valid``.
+
+The kit's flop models switch Q with no delay. A flop on a clock branch of fewer buffers therefore updates before
+a flop on a deeper branch samples it, a race that no layout has, since sign-off times hold. Bisected on the
+derivative's databases, the placed netlist passed and the netlist after the tree failed. The derivative's tree
+puts up to seven balance buffers on some branches and none on others. With a copy of the kit's models whose flops
+give Q 50 ps after the clock edge (Icarus with ``-gspecify``), the derivative's final netlist, its netlist after
+the tree and the base's final netlist of R10 all pass. ``tests/reset_xcheck/run.py`` now runs every netlist so,
+with the copy made in its work folder. Run that way on R12's final netlist, it passed (12 records, no
+control output unknown). The RTL run and its bad-input case are unchanged.
 
 Sign-off
 --------
@@ -150,5 +165,4 @@ derivative until a run with ``--record``::
 
 The derivative is 1.53 times the base's power, as its clock network reaches 1.27 times the flops through the
 longer tree and its logic doubles the engines. Not met: the project margin of +0.05 ns of setup slack (missed by
-0.049 ns), the clock slew on one pin at the typical corner (0.152 ns), and the four-state reset simulation of the
-final netlist. The DRC ran without the density rules, as for the base.
+0.049 ns) and the clock slew on one pin at the typical corner (0.152 ns). The DRC ran without the density rules, as for the base.

@@ -54,6 +54,28 @@ def kit_models():
     return models, liberty
 
 
+# CLOCK-TO-OUTPUT DELAY
+# The kit's flop models switch Q with no delay, so in a netlist a flop on a clock branch of fewer buffers
+# updates before a flop on a deeper branch samples it, which no layout does (sign-off times hold). The
+# derivative's final netlist failed on such a race: close_slot changed before queue_slot took it (run R12). A
+# netlist therefore runs with a copy of the models, made in the work folder, whose flops give Q 50 ps after the
+# clock edge.
+FLOP_DELAY_PS = 50
+
+
+def delayed_models(models, work):
+    cells = next(path for path in models if path.name == "sg13g2_stdcell.v")
+    text = cells.read_text()
+    pattern = re.compile(r"\((posedge CLK => \(Q(?:_N)? : D\))\) = \(0\.0,0\.0\);")
+    delay = FLOP_DELAY_PS / 1000.0
+    text, count = pattern.subn(lambda match: f"({match.group(1)}) = ({delay},{delay});", text)
+    if count == 0:
+        raise CheckError(f"no clock-to-output path found in {cells}")
+    copy = work / cells.name
+    copy.write_text(text)
+    return [copy if path == cells else path for path in models], count
+
+
 # RTL COPY
 # A patch names files from the repository root, as git diff writes them. Icarus also refuses a conditional
 # between two enum constants assigned to an enum variable without a cast, so the copy gets that cast.
@@ -161,10 +183,10 @@ def elaborate_modules(sources, liberty, work, timeout):
 
 
 # SIMULATION
-def simulate(design_files, models, work, timeout, plusargs):
+def simulate(design_files, models, work, timeout, plusargs, specify=False):
     binary = work / "xreset.vvp"
-    command = ["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-s", "heze_cfu_xreset_tb",
-               "-o", str(binary)] + [str(path) for path in models + design_files + [BENCH]]
+    command = ["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL"] + (["-gspecify"] if specify else []) + \
+              ["-s", "heze_cfu_xreset_tb", "-o", str(binary)] + [str(path) for path in models + design_files + [BENCH]]
     run(command, work / "compile.log", timeout)
     return run(["vvp", "-n", str(binary)] + plusargs, work / "sim.log", timeout)
 
@@ -192,6 +214,8 @@ def main():
             if not arguments.netlist.is_file():
                 raise CheckError(f"netlist {arguments.netlist} does not exist")
             design_files = [arguments.netlist.resolve()]
+            models, paths = delayed_models(models, work)
+            print(f"check-xreset ({name}): {paths} flop output paths at {FLOP_DELAY_PS} ps")
         else:
             files = json.loads((REPOSITORY / "design.json").read_text())["files"]
             sources = source_copy(files, arguments.patch, work)
@@ -199,7 +223,7 @@ def main():
             rtl = [path for path in sources if path.stem not in ELABORATED]
             design_files = rtl + [elaborated]
         output = simulate(design_files, models, work, arguments.timeout,
-                          ["+data_warn"] if arguments.netlist else [])
+                          ["+data_warn"] if arguments.netlist else [], specify=bool(arguments.netlist))
     except CheckError as error:
         print(f"check-xreset ({name}): cannot run: {error}")
         return 2

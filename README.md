@@ -91,7 +91,7 @@ to 5c3d5f1 for the ECO stage's extra sizing rounds and what follows them (record
 | IR drop | at most 3% per rail | 0.096% at 55.4 mW | R12 |
 | spare cells | about 2% of cell area, every cell within 100 um | 181 groups, 1.97%, farthest cell 86.8 um (placed) | R12 |
 | scan | full scan, balanced chains | 9,248 scan flops: 8 chains of 1,146 or 1,147 on `clk` (shift length 1,147), 1 of 79 on `pclk`, shifted in simulation | R12 |
-| four-state reset | no control output unknown after reset | passes on the derivative's RTL; fails on its final netlist (`rec_valid` unknown from 1,207 ns), not met | R12 |
+| four-state reset | no control output unknown after reset | passes on the RTL and on the final netlist, with the check's flop delay of 50 ps (run on R12's netlist after the fix) | R12 |
 | DRC, LVS | clean | DRC no marker (without the density rules, as the base), LVS clean | R12 |
 | routed repair | only what routing changed | 28 nets buffered (55 in the base), 12 capture-register outputs and 14 SRAM data inputs behind hold buffers | R12 |
 | power | | 55.41 mW at the typical corner on the workload: clock network 26.80, sequential 18.09, combinational 10.35, macros 0.18 mW (base, R10: 36.13 = 18.39 + 12.58 + 5.08 + 0.08) | R12 |
@@ -136,10 +136,6 @@ Open:
 - Derivative: one clock-tree pin at 0.152 ns at the typical corner, over 0.15 ns: the centre group buffer's
   branch to the lower east tap, which stands at its sinks' centroid about 500 um away. Sign-off's `clocks`
   check passes.
-- Derivative: the four-state reset simulation fails on the final netlist (`rec_valid` unknown from 1,207 ns),
-  while it passes on the derivative's RTL and sign-off's two-state netlist runs pass (gatesim 24 of 24). The
-  unknown reaches the record path through the scanner's read word, with every bank's read data unknown by then;
-  the cause is not found.
 - Derivative: routed nets over three times their Steiner length 2 (6 over twice, worst ratio 3.44, a tie net).
 
 - The routed repair still buffers 55 nets, none of them over a limit before it: capture-register outputs (0.23
