@@ -134,7 +134,7 @@ Open:
   path runs from engine 1's `op_d` through multiplier B's partial products with 0.26 ns of clock skew against
   it, and the ECO stage's sizing rounds found nothing more to size (R12 record).
 - Derivative: one clock-tree pin at 0.152 ns at the typical corner, over 0.15 ns: the centre group buffer's
-  branch to the lower east tap, which stands at its sinks' centroid about 500 um away. Sign-off's `clocks`
+  branch to the lower east tap, which stands at its sinks' centroid away from the group. Sign-off's `clocks`
   check passes.
 - Derivative: routed nets over three times their Steiner length 2 (6 over twice, worst ratio 3.44, a tie net).
 
