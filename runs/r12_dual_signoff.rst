@@ -130,7 +130,13 @@ derivative until a run with ``--record``::
             error run: runs/signoff.csv has no row for heze_cfu_dual: run once with --record, and commit it
     SIGNOFF FAIL heze_cfu_dual (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
 
-@@RECORD@@
+``signoff run signoff/heze_cfu_dual.toml --record -j 12`` then ran on the same layout and wrote the
+derivative's rows of ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed, 2266 s
+    SIGNOFF PASS heze_cfu_dual: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every check of the derivative's sign-off passes on R12's layout. ``signoff run --release`` was not run on it.
 
 .. list-table::
    :header-rows: 1
