@@ -15,7 +15,8 @@ engines and the production function for one eight-strip cluster every 40 cycles,
 
 ![Routed derivative, made by make dual-pictures](runs/dual_routed.png)
 
-Both revisions are signed off. Run R08 (`make signoff` from a clean checkout, record
+Both revisions and the derivative are signed off (the derivative with two project targets open, see Release
+1.1). Run R08 (`make signoff` from a clean checkout, record
 `runs/r08_second_eco_round.rst`) built both, and `signoff run --release` on its layouts gives SIGNOFF PASS for
 each (release 1.0, below). The respin is frozen to the base as a metal-only change (no cell added,
 removed, resized or moved), proved equivalent to the patched RTL, and the layer comparison of the two GDS finds
@@ -114,7 +115,17 @@ them without a marker. The density rules are not run (see Open). The views of bo
 ## Release 1.1
 
 Release 1.1 adds the dual-engine derivative beside the two revisions of release 1.0, which stay as they are.
-@@RELEASE_LINE@@
+It is commit 205a543 with the derivative's layout of run R12 (record `runs/r12_dual_signoff.rst`). Sign-off of that
+layout gives
+
+    SIGNOFF PASS heze_cfu_dual: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+in the `--record` run that wrote the derivative's rows of `runs/signoff.csv`. The first sign-off of the run
+passed every check but `record`, which had no row yet. Two project targets of the derivative are not met and
+stand in `signoff/pending`: the setup margin of +0.05 ns (+0.001 ns) and the clock slew on one clock-tree pin
+at the typical corner (0.152 ns against 0.15 ns). `signoff run --release` was not run on the derivative. Its
+views are written by `make dual-handoff`, and `doc/integration.rst` (Dual-engine derivative) gives what differs
+for integration. Release 1.0 rebuilt from a clean checkout in run R10 with its figures.
 
 ## What is closed and what is open
 
