@@ -175,8 +175,8 @@ patched RTL (`make eco-function`); the flow through placement with its checks (p
 floorplan and scan targets, timing), the checks that must fail on bad inputs, the early sign-off run on the
 placed database, the four-state reset simulation and the scan shift simulation; and the derivative's design and
 bench checks (`make dual-function`), its probe and the probe's bad input (`make dual-probe dual-probe-bad`) and
-its early run on its synthesized netlist (`make dual-early`). It took 16 minutes (968 s) from a clean checkout
-with an empty HOME at commit 6acfe8d, beside the sign-off of run R12 and a `--record` run on the same machine.
+its early run on its synthesized netlist (`make dual-early`). It took 12 minutes (699 s) from a clean checkout with an empty HOME at commit 4c7bcb0, alone on the machine, and
+16 minutes (968 s) at commit 6acfe8d beside the sign-off of run R12.
 
 The flow stages are also targets of their own: `make synth`, `make floorplan`, `make place`, then `make backend`
 (clock tree, global and detailed route, the ECO stage on the routed database, GDS, copied to
