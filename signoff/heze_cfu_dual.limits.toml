@@ -1,7 +1,7 @@
 # Heze-CFU dual-engine derivative: targets of the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 108000                 # ceiling: twice the 54,000 that synthesis gives with two fit engines
+cells = 108000                 # ceiling: twice the 54,000 planned for two fit engines (synthesis gave 49,536)
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
@@ -77,3 +77,10 @@ max = 40.0
 figure = "bench_fit_engines"
 min = 2.0
 max = 2.0
+
+# OUTLINE
+# The frozen floorplan: a 1.6:1 rectangle at 52% starting utilization, 2256.00 x 1409.94 um.
+[[goal]]
+figure = "die_area_um2"
+min = 3180000.0
+max = 3182000.0
