@@ -14,7 +14,8 @@ dual-source:
 dual-function: dual-source
 	cd $(ROOT) && signoff run signoff/heze_cfu_dual.toml --only design,bench --out build/signoff/dual_function -j $(NUM_CORES)
 
-# Engine order, a full queue and a core reset with both engines at work, seen by a probe around the bench
+# Engine order, a full queue, long stalls of rec_ready and a core reset with both engines at work, seen by a probe
+# around the bench
 dual-probe: dual-source
 	$(DUAL_PROBE) --work $(ROOT)/build/dual/probe
 

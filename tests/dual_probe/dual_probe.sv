@@ -205,8 +205,98 @@ module dual_probe;
              engine_states(busy_before_reset, loading_before_reset, fitting_before_reset));
   end
 
+  // RECORD STALLS
+  // With +stall the probe holds rec_ready low in long stretches. A stretch starts in a cycle with every engine
+  // loading or fitting. It ends once the queue has been full for STALL_FULL cycles, or when no engine is busy and
+  // the queue is not full, since nothing more would fill it. The bench then drives rec_ready for STALL_GAP cycles.
+  localparam int STALL_FULL = 300;
+  localparam int STALL_GAP = 24;
+
+  bit     stall_enabled;
+  bit     stalling;
+  int     stall_cycles;
+  int     stall_full_cycles;
+  int     stall_gap_left;
+  int     blocked_cycles [ENGINES];
+  longint stalls;
+
+  function automatic bit every_engine_working();
+    if (engines_built == 0)
+      return 0;
+    for (int engine = 0; engine < engines_built; engine++)
+      if (!busy[engine] || !(loading[engine] || fitting[engine]))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string blocked_text();
+    string text;
+    text = "";
+    for (int engine = 0; engine < engines_built; engine++) begin
+      if (engine > 0)
+        text = {text, ", "};
+      text = {text, $sformatf("engine %0d blocked %0d cycles", engine, blocked_cycles[engine])};
+    end
+    return text;
+  endfunction
+
+  function automatic void end_stall(string why);
+    release bench.rec_ready;
+    stalling = 0;
+    $display("probe: stall released at %0.1f ns, core cycle %0d, %s: %0d cycles low, %0d with the queue full, %s",
+             $realtime, bench.core_cycle, why, stall_cycles, stall_full_cycles, blocked_text());
+  endfunction
+
+  initial begin
+    stall_enabled = $test$plusargs("stall");
+    stalling = 0;
+    stall_gap_left = 0;
+    stalls = 0;
+  end
+
+  // The force changes rec_ready between clock edges, so that the block and the bench sample the same level at
+  // the next edge. An engine counts as blocked while the full queue holds its result and its sequencer is taken.
+  always @(negedge bench.clk) begin
+    if (stall_enabled) begin
+      if (core_up !== 1'b1) begin
+        if (stalling)
+          end_stall("core reset");
+        stall_gap_left = 0;
+      end
+      else if (stalling) begin
+        stall_cycles++;
+        if (queue_full)
+          stall_full_cycles++;
+        for (int engine = 0; engine < engines_built; engine++)
+          if (queue_full && result_valid[engine] && !load_ready[engine])
+            blocked_cycles[engine]++;
+        if (stall_full_cycles >= STALL_FULL) begin
+          end_stall("queue full");
+          stall_gap_left = STALL_GAP;
+        end
+        else if (busy == '0 && !queue_full) begin
+          end_stall("engines idle");
+          stall_gap_left = STALL_GAP;
+        end
+      end
+      else if (stall_gap_left > 0)
+        stall_gap_left--;
+      else if (every_engine_working()) begin
+        force bench.rec_ready = 1'b0;
+        stalling = 1;
+        stalls++;
+        stall_cycles = 0;
+        stall_full_cycles = 0;
+        for (int engine = 0; engine < ENGINES; engine++)
+          blocked_cycles[engine] = 0;
+        $display("probe: stall from %0.1f ns, core cycle %0d: %s", $realtime, bench.core_cycle,
+                 engine_states(busy, loading, fitting));
+      end
+    end
+  end
+
   // SUMMARY
   final
-    $display("probe: summary: %0d clusters dispatched, at most %0d held by one engine, %0d overtakes, %0d queue fills, %0d core resets, %0d order errors",
-             dispatched_total, most_held, overtakes, fills, resets, order_errors);
+    $display("probe: summary: %0d clusters dispatched, at most %0d held by one engine, %0d overtakes, %0d queue fills, %0d core resets, %0d order errors, %0d stalls",
+             dispatched_total, most_held, overtakes, fills, resets, order_errors, stalls);
 endmodule

@@ -18,6 +18,10 @@ SRAM_MODELS = ["RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_2P_core_behavior
 
 ORDER_CASE = "dual_order"
 DRAIN_CASE = "dual_drain"
+STALL_CASE = "dual_stall"
+STALL_FLAG = "+stall"
+STALLS_WANTED = 3
+BLOCKED_LEAST = 50
 RESET_TEST = "respin"
 WORKING = ("loading", "fitting")
 
@@ -25,6 +29,9 @@ CASE_LINE = re.compile(r"^case (\w+): \d+ commands, \d+ records$")
 OVERTAKE = re.compile(r"^probe: overtake at .*: engine (\d+) has the result of cluster \d+, engine (\d+) is still (\w+) cluster \d+$")
 FILL = re.compile(r"^probe: queue full at .*: (engine \d+ \w+(?:, engine \d+ \w+)*)$")
 RESET = re.compile(r"^probe: core reset at .*: (engine \d+ \w+(?:, engine \d+ \w+)*)$")
+STALL = re.compile(r"^probe: stall from .*: (engine \d+ \w+(?:, engine \d+ \w+)*)$")
+RELEASE = re.compile(r"^probe: stall released at .*, (queue full|engines idle|core reset): \d+ cycles low, \d+ with the "
+                     r"queue full, (engine \d+ blocked \d+ cycles(?:, engine \d+ blocked \d+ cycles)*)$")
 ENGINES = re.compile(r"^probe: engines (\d+)$")
 SUMMARY = re.compile(r"^probe: summary: ")
 FAILURE = re.compile(r"^(ERROR|BENCH FAIL|probe: ORDER ERROR)|%Error|%Fatal|Assertion failed")
@@ -82,7 +89,12 @@ def choose_runs(design):
     if plusarg(drain.split(), "case") != DRAIN_CASE:
         raise CheckError(f"the drain run plays {plusarg(drain.split(), 'case')}, not {DRAIN_CASE}")
     reset = pick_run(design, f"the {RESET_TEST} run", lambda words: plusarg(words, "test") == RESET_TEST)
-    return {"order": order, "drain": drain, "reset": reset}
+
+    # The design file already has the sign-off tool's twelve runs, so the stall run is the drain run with another
+    # case and the probe's flag, played here alone
+    stall = " ".join([word for word in drain.split() if not word.startswith("+case=")] + [f"+case={STALL_CASE}",
+                                                                                          STALL_FLAG])
+    return {"order": order, "drain": drain, "reset": reset, "stall": stall}
 
 
 # BUILD
@@ -163,11 +175,33 @@ def read_run(name, entry, output):
             report["events"].append(("fill", case, passes.get(case, 0), line, {"states": states(match[1])}))
         elif match := RESET.match(line):
             report["events"].append(("reset", case, passes.get(case, 0), line, {"states": states(match[1])}))
+        elif match := STALL.match(line):
+            report["events"].append(("stall", case, passes.get(case, 0), line, {"states": states(match[1])}))
+        elif match := RELEASE.match(line):
+            blocked = [int(text.split()[-2]) for text in match[2].split(", ")]
+            report["events"].append(("release", case, passes.get(case, 0), line, {"why": match[1], "blocked": blocked}))
     return report
 
 
 def all_working(engine_states):
     return len(engine_states) >= 2 and all(state in WORKING for state in engine_states)
+
+
+# Each stretch of rec_ready low with the first queue fill inside it, if any
+def stretches(events):
+    found, current = [], None
+    for kind, _, _, line, values in events:
+        if kind == "stall":
+            current = {"fill": None, "lines": []}
+        elif current is not None and kind == "fill" and current["fill"] is None:
+            current["fill"] = values["states"]
+            current["lines"].append(line)
+        elif current is not None and kind == "release":
+            current["blocked"] = values["blocked"]
+            current["lines"].append(line)
+            found.append(current)
+            current = None
+    return found
 
 
 # CRITERIA
@@ -190,6 +224,18 @@ def judge(reports):
     good = bool(fills) and all_working(fills[0][4]["states"])
     results.append(("full", good, f"{len(fills)} queue fills in the second pass of {DRAIN_CASE}, the first with "
                     f"{'every' if good else 'not every'} engine loading or fitting", [fills[0][3]] if fills else []))
+
+    # Long stretches of rec_ready low in the first pass of the stall case, each filling the queue with both engines
+    # at work and then holding both engines blocked behind it
+    stall = reports["stall"]
+    played = [event for event in stall["events"] if event[1] == STALL_CASE and event[2] == 1]
+    held = stretches(played)
+    good = [stretch for stretch in held if stretch["fill"] and all_working(stretch["fill"])
+            and len(stretch["blocked"]) >= 2 and min(stretch["blocked"]) >= BLOCKED_LEAST]
+    results.append(("stall", len(good) >= STALLS_WANTED,
+                    f"{len(good)} of {len(held)} stretches of rec_ready low in the first pass of {STALL_CASE} fill the "
+                    f"queue with every engine loading or fitting and keep every engine blocked {BLOCKED_LEAST} cycles "
+                    f"or more, {STALLS_WANTED} wanted", [line for stretch in good or held[:1] for line in stretch["lines"]]))
 
     # A core reset with both engines at work
     reset = reports["reset"]
