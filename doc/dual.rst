@@ -23,7 +23,8 @@ applies the respin's patches of ``eco/`` and then the patches of ``dual/``:
    * - ``dual/bench.patch``
      - the design file names the copy, and its runs play the derivative's cases
    * - ``dual/model.patch``, ``dual/cases.patch``
-     - the generator's cases for two engines (``dual_order``, ``dual_drain``) and the files it writes
+     - the generator's cases for two engines (``dual_order``, ``dual_drain``, ``dual_stall``) and the files it
+       writes
    * - ``dual/doc.patch``
      - the testbench and model notes of the copy list those cases and the probe
 

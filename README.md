@@ -77,7 +77,7 @@ to 5c3d5f1 for the ECO stage's extra sizing rounds and what follows them (record
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput | one eight-strip cluster with two refits every 40 cycles, two engines | 33.86 cycles, `ID` reports 2 engines (goals `bench_cluster_interval`, `bench_fit_engines`) | R12 |
-| function | the production revision's, with two engines | bench 16 of 16 on the derivative's sources, with its own cases; the probe sees records held for order, both engines working when the queue fills and at a core reset in mid-traffic (`make dual-probe`) | R12, CI |
+| function | the production revision's, with two engines | bench 16 of 16 on the derivative's sources, with its own cases; the probe sees records held for order, both engines working when the queue fills and at a core reset in mid-traffic, and both engines blocked by a full queue in long stretches of `rec_ready` low (`make dual-probe`) | R12, CI |
 | cells | at most 108,000 | 47,003 logic cells at synthesis (49,536 with buffers and ties); 74,579 placed cells, 1,335,598 um2, 4.419 m of wire at the end | R12 |
 | core clock | 140 MHz at the slow corner, 0.21 ns uncertainty, 5% derate | setup slack +0.001 ns (sign-off); project margin +0.05 ns not met | R12 |
 | hold | 50 ps, slow and fast | +0.057 ns at the fast corner, project margin +0.03 ns met | R12 |
