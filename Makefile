@@ -187,6 +187,24 @@ clock-report: design-files
 	@grep -h "^FAIL\|^PASS" $(FLOW_WORK)/reports/ihp-sg13g2/heze_cfu/base/clock_$(CLOCK_STAGE)_*.txt
 	@! grep -q "^FAIL" $(FLOW_WORK)/reports/ihp-sg13g2/heze_cfu/base/clock_$(CLOCK_STAGE)_*.txt
 
+# The flow's power estimate of one stage's database at the typical corner, with the activity of sign-off's
+# workload (from a sign-off run of the same level), and its breakdown by clock-network class and unit.
+POWER_STAGE ?= 4_cts
+POWER_ACTIVITY ?= $(ROOT)/build/signoff/$(LEVEL)/activity/activity.tcl
+POWER_INSTANCES ?=
+
+.PHONY: power-estimate
+
+power-estimate: design-files
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/power_estimate.tcl RUN_LOG_NAME_STEM=power_$(POWER_STAGE) \
+	  POWER_DB=$(FLOW_RESULTS)/$(POWER_STAGE).odb POWER_ACTIVITY=$(POWER_ACTIVITY) CORNERS=typ \
+	  TYP_LIB_FILES="$(TYP_LIBS)" POWER_OUT=$(FLOW_REPORTS)/power_$(POWER_STAGE).tsv \
+	  POWER_NETS=$(FLOW_REPORTS)/power_$(POWER_STAGE)_nets.tsv
+	python3 $(ROOT)/scripts/power_breakdown.py --classes $(FLOW_REPORTS)/power_$(POWER_STAGE).tsv \
+	  --nets $(FLOW_REPORTS)/power_$(POWER_STAGE)_nets.tsv --activity $(POWER_ACTIVITY) --macro-liberty $(SRAM_LIBS)_typ_1p20V_25C.lib \
+	  $(if $(POWER_INSTANCES),--instances $(POWER_INSTANCES)) > $(FLOW_REPORTS)/power_$(POWER_STAGE).txt
+	cat $(FLOW_REPORTS)/power_$(POWER_STAGE).txt
+
 # VERIFICATION
 # The placed database and its chain report are copied before use, since a flow run may rewrite them.
 VERIFY_WORK ?= $(ROOT)/build/verify

@@ -285,6 +285,211 @@ The specification's clock-slew limit is the sign-off command's, 0.15 ns at the t
 pin. The constraints set no clock-path transition limit. The project's clock report reads the slew at every
 clock-tree pin at the slow, typical and fast corners in both modes and lists the pins over 0.15 ns at each.
 
+Clock and register power
+------------------------
+
+Release 1.1's layout (run R12) drew 55.41 mW at the typical corner on the workload: the clock network 26.80 mW,
+sequential cells 18.09 mW, combinational cells 10.35 mW and the macros 0.18 mW. The tables below split sign-off's
+``power/instances.tsv`` of R12 by each cell's place in the clock network (``make power-estimate``, which classes
+the cells of a database and, given sign-off's table, takes its figures).
+
+.. list-table:: Clock network of run R12 (sign-off, typical corner, mW)
+   :header-rows: 1
+
+   * - class
+     - branch
+     - cells
+     - internal
+     - switching
+     - total
+   * - leaf buffers (drive register clock pins)
+     - free
+     - 372 ``buf_16``
+     - 7.33
+     - 3.18
+     - 10.51
+   * - leaf buffers
+     - gated
+     - 1,648 ``buf_16``
+     - 3.35
+     - 0.99
+     - 4.34
+   * - inner tree buffers
+     - free
+     - 130 ``buf_16``
+     - 2.61
+     - 1.80
+     - 4.40
+   * - inner tree buffers
+     - gated
+     - 467 ``buf_16``
+     - 0.79
+     - 0.61
+     - 1.40
+   * - tree roots
+     - free, gated
+     - 25, 160 ``buf_16``
+     - 0.73
+     - 0.69
+     - 1.41
+   * - balance buffers
+     - free, gated
+     - 123, 459 ``buf_8``
+     - 1.57
+     - 0.58
+     - 2.15
+   * - trunk, taps and tap delay buffers
+     - free
+     - 8 + 48
+     - 0.90
+     - 0.47
+     - 1.37
+   * - dummy loads of the tree builder
+     - free, gated
+     - 155, 524
+     - 0.49
+     - 0
+     - 0.49
+   * - clock gates, gate buffers, splits
+     - 
+     - 160, 160, 6
+     - 0.63
+     - 0.10
+     - 0.73
+
+The fanout limit of 8 alone needs about 1,160 leaf buffers for 9,248 flops. The tree builder made 2,020, since
+it also limits a cluster's diameter to 60 um and a gate's registers often come in groups of fewer than eight, and
+it made every one of them a ``sg13g2_buf_16``. Such a buffer takes 0.078 pJ of internal energy an edge at the
+typical corner, four times a ``sg13g2_buf_4`` (0.019 pJ), and 17 fF of input, against 3.7 fF. The leaves of
+eight flops has 24 fF of clock pins and some tens of fF of wire. The clock nets
+switch 89.5 pF of pins and 73.6 pF of wire in all (the free branch 17.9 and 13.7 pF, the gated branch 71.6 and
+59.9 pF before their enables). Of the pin capacitance only 27 pF are flop clock pins; most of the rest are the
+inputs of ``buf_16`` buffers. The 582 balance buffers exist because the hook pads every tree to the latest one
+(2.75 ns at the tree), and the early free trees and the macro taps take 3 to 11 of them.
+
+The sequential 18.09 mW split 8.63 mW for 7,538 flops behind a clock gate and 9.46 mW for 1,726 without one,
+so an ungated flop costs 5.5 uW against 1.1 uW, before its share of the free tree.
+
+.. list-table:: Registers by unit, largest first (sign-off, mW)
+   :header-rows: 1
+
+   * - unit
+     - gated flops
+     - mW
+     - free flops
+     - mW
+   * - fit engines (both)
+     - 3,484
+     - 7.17
+     - 278
+     - 1.73
+   * - scanner
+     - 0
+     - 0
+     - 366
+     - 2.06
+   * - registers
+     - 0
+     - 0
+     - 244
+     - 1.46
+   * - dispatcher
+     - 1,678
+     - 0.70
+     - 92
+     - 0.49
+   * - occupancy map
+     - 1,536
+     - 0.29
+     - 33
+     - 0.16
+   * - cluster former and divider
+     - 630
+     - 0.42
+     - 37
+     - 0.22
+   * - record queue and assembler
+     - 210
+     - 0.05
+     - 155
+     - 0.85
+   * - banks and hit lanes
+     - 0
+     - 0
+     - 243
+     - 1.21
+   * - other (APB side, resets, register copies, spares)
+     - 0
+     - 0
+     - 278
+     - 1.27
+
+The enables of the 160 clock gates are high in 0% to 63% of the workload's cycles: the multiplier gates 63%
+and 55%, the engines' feed and delay gates 43%, the dispatcher's row gates under 1%, the map rows 3%. Among the
+ungated registers, the share of cycles in which a group's outputs change (a lower bound of the share in which it
+loads) is under 2% for the scanner's map copy (128 flops, 0.71 mW), the record assembler's input word (64,
+0.32 mW), the status counters and settings of the register file (about 225, 1.34 mW), the record queue's read
+words (64, 0.39 mW), the scanner's window settings (89, 0.52 mW), the banks' read words (138, 0.68 mW) and the
+map's group flags (24, 0.11 mW). The engines' control state and the hit lanes change in 3% to 16% of cycles.
+
+The macros' 0.18 mW comes from the internal power of each SRAM's clock pins in its typical Liberty view:
+scalar energies for each state of the port's ``MEN``, ``WEN`` and ``REN`` (33.4 pJ a write, 26.0 pJ a read,
+0.3 to 1.1 pJ with the memory disabled) and small tables on the address and data pins, with 0.16 uW of leakage.
+The timer weights each state by the product of the three pins' duties, as if they were independent. In the
+wrapper a port's ``WEN`` or ``REN`` is the same signal as its ``MEN``, so a bank written in 3.7% of cycles is
+counted as written in 0.14%. Counted by access, the eight macros draw about 2.1 mW. The macro figure is
+therefore an estimate wherever it stands, and sign-off's total is low by about 1.9 mW.
+
+Changes, in order, with what each should save
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Clock buffer sizes. After the tree is built, each tree that arrives at least 0.1 ns ahead of the latest one
+   gets the smallest buffers that drive their loads within a ladder of limits (``CLOCK_RESIZE_LOADS``:
+   ``buf_4`` to 0.06 pF, ``buf_8`` to 0.12 pF, else ``buf_16``), from the leaves up, and a milder ladder where
+   the first makes it too late. The latest trees keep their buffers, so the insertion does not move. A leaf of
+   eight flops at a ``buf_4`` edges in about 0.08 ns at the typical corner. This should take the leaves and
+   inner trees from 20.7 to about 9 mW.
+2. Balance buffers. The padding uses ``sg13g2_buf_2`` (0.13 ns a stage at the slow corner) ahead of each
+   tree's driver, which keeps driving the wire, in place of ``buf_8`` behind it. Resized trees arrive later and
+   need fewer stages. This should take 2.15 mW to about 0.6 mW.
+3. No dummy loads. The tree builder's 679 dummy cells (``-dont_use_dummy_load``) take 0.49 mW and their input
+   capacitance.
+4. Clock gates on the ungated groups above that load in under 2% of cycles (a patch of the derivative's
+   sources in ``dual/``). About 730 flops and 4.1 mW of register power, with their free leaves, should fall by
+   about four fifths, about 3.5 mW.
+5. Routing rule. The tree below the taps keeps the default rule (``-apply_ndr none``), the least switched
+   capacitance. Only the trunk nets (0.48 mW) are routed at double width and spacing, for their resistance
+   across the die.
+
+Together these should bring the clock network from 26.8 to about 12 mW and the total to about 40 mW, against the
+targets of 22.8 and 51.0 mW. Two other candidates are not taken. A tree whose near sinks hang on the hub instead
+of on padded taps would save some of the balance buffers left after step 2 (about 0.5 mW) at the cost of a new
+trunk. Power recovery by sizing down on paths with slack acts on the 10.35 mW of combinational cells and would
+eat into the setup margin, which this release must also close.
+
+The flow's estimate at the tree (placement parasitics, the same workload's activity) tracks sign-off's figure
+on R12: 26.87 mW of clock network against 26.80, 18.07 against 18.09 of sequential, 10.13 against 10.35 of
+combinational (the hold buffers and routed repairs come later), 55.25 against 55.41 mW in all.
+
+Setup and clock slew
+~~~~~~~~~~~~~~~~~~~~
+
+R12's worst setup path ran from engine 1's ``op_d`` through four wire buffers and four gates to the partial
+products of multiplier B, with its capture clock 0.26 ns earlier than its launch. On R12's placement with the
+resized tree the worst paths start at the operand selects ``op_nb`` and ``op_na_high`` of engine 1. Each drives
+the selects of a multiplier's 34 rows 450 um away through a tree of ``buf_1`` and ``buf_2`` (1.5 ns from the
+clock pin to the first gate). Both get copies of their own (``DUPLICATE_REGISTERS``), like ``op_d``, so that each
+copy is placed by its share of the rows.
+
+The one pin over the clock-slew limit in R12 (0.152 ns at the typical corner) was a centre flop tap's input on the
+centre group's net, which reaches six taps over 1,100 um of the centre column. The derivative splits the centre
+column's two groups at mid-height into four (``CLOCK_CENTRE_HALVES``), each group buffer halfway up its half's
+taps, so the hub drives six groups.
+
+The outline is frozen at R12's die (``OUTLINE_DIE``, 2256.00 x 1409.94 um). The clock gates of step 4 change the
+synthesized area, so the starting utilization moves from R12's 0.5187 by the area that they add or remove, and
+the floorplan check then holds the die to the frozen one.
+
 Power, spares, scan and layers
 ------------------------------
 

@@ -44,6 +44,7 @@ spoiled keepout_removed keepouts
 
 # A SETTING CHANGED
 expect_failure top_layer routing_layers MAX_ROUTING_LAYER=TopMetal2
+expect_failure frozen_die utilization "OUTLINE_DIE=2256.00 1409.94"
 
 # MISSING INPUTS
 expect_failure no_netlist utilization CHECK_NETLIST="$scratch/absent.v"

@@ -98,8 +98,17 @@ if {![file readable $netlist]} {
     set utilization [expr {($cell_area + $macro_area) / $core_area}]
     set passed [expr {abs($utilization - $planned_utilization) <= $utilization_tolerance &&
                       abs($utilization - $outline_value) <= 0.001}]
-    verdict $passed utilization [format "%.4f (%.0f um2 of cells, %.0f um2 of macros, core %.0f um2; plan %.2f +-%.3f, outline %s)" \
+    set detail [format "%.4f (%.0f um2 of cells, %.0f um2 of macros, core %.0f um2; plan %.2f +-%.3f, outline %s)" \
       $utilization $cell_area $macro_area $core_area $planned_utilization $utilization_tolerance $outline_value]
+    # A frozen outline held the plan's utilization when it froze; the die must now be exactly that one.
+    if {[info exists ::env(OUTLINE_DIE)]} {
+      lassign $::env(OUTLINE_DIE) frozen_width frozen_height
+      set passed [expr {abs($die_right - $die_left - $frozen_width) < 0.005 && abs($die_top - $die_bottom - $frozen_height) < 0.005 &&
+                        abs($utilization - $outline_value) <= 0.001}]
+      set detail [format "%.4f on the frozen die of %.2f x %.2f um (%.0f um2 of cells, %.0f um2 of macros, outline %s)" \
+        $utilization $frozen_width $frozen_height $cell_area $macro_area $outline_value]
+    }
+    verdict $passed utilization $detail
   }
 }
 

@@ -62,12 +62,53 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# The tree builder's buffers below a root, leaves first
+proc tree_buffers {root} {
+  set found {}
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^sg13g2_buf_} [get_property $cell ref_name]]} {
+        continue
+      }
+      set name [get_full_name $cell]
+      if {[string match clkbuf_* $name] || [string match clock_split_* $name]} {
+        lappend found [list $cell [expr {$depth + 1}]]
+      }
+      set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {$next ne ""} {
+        lappend queue [list $next [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -decreasing -index 1 $found] {lindex $entry 0}]
+}
+
+proc output_load {cell} {
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  return [expr {([$net pin_capacitance [sta::cmd_scene] max] + [$net wire_capacitance [sta::cmd_scene] max]) * 1e12}]
+}
+
+proc is_leaf {cell} {
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![regexp {^sg13g2_(buf|inv)_} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {[info exists ::clock_tap_places]} {
   set_propagated_clock [all_clocks]
 
   # FANOUT
   # The kit's Liberty limits every net to a fanout of 8, and a few tree roots come out wider. Their loads
   # are split by position behind new buffers, so that every load keeps the same depth.
+  set split_master [expr {[info exists ::env(CLOCK_SPLIT_BUFFER)] ? $::env(CLOCK_SPLIT_BUFFER) : "sg13g2_buf_16"}]
   set split 0
   foreach net [get_nets -quiet clknet_*] {
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -85,7 +126,7 @@ if {[info exists ::clock_tap_places]} {
       set part [lrange $placed $first [expr {$first + $size - 1}]]
       set x [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 1}]] / [llength $part]}]
       set y [expr {[tcl::mathop::+ {*}[lmap entry $part {lindex $entry 2}]] / [llength $part]}]
-      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap entry $part {lindex $entry 0}] \
+      insert_buffer -buffer_cell $split_master -load_pins [lmap entry $part {lindex $entry 0}] \
         -location [list $x $y] -buffer_name clock_split_$split -net_name clock_split_net_$split
       incr split
     }
@@ -104,9 +145,81 @@ if {[info exists ::clock_tap_places]} {
     }
   }
 
-  set stage_delay 0.11
+  # CLOCK BUFFER SIZES
+  # The derivative gives each tree that arrives early the smallest buffers that drive their loads (pins and
+  # estimated wire) within the first of the CLOCK_RESIZE_LOADS ladders that keeps the tree a tenth of a
+  # nanosecond ahead of the latest one, from the leaves up. A sixteen-strength buffer on a leaf of eight flops
+  # burns four times the internal power of a four-strength one, and the early trees would only be padded.
+  # The estimated parasitics of a net go with a resized driver, so each ladder is judged after a new estimate.
+  if {[info exists ::env(CLOCK_RESIZE_LOADS)]} {
+    set means [dict map {name sinks} $groups {mean_arrival $sinks}]
+    set resize_target [expr {[tcl::mathfunc::max {*}[dict values $means]] - 0.1}]
+    set pending [lsearch -all -inline -not [dict keys $groups] *_macros_net]
+    set buffers [dict map {name sinks} $groups {tree_buffers [get_nets $name]}]
+    set original [dict map {name cells} $buffers {lmap cell $cells {get_property $cell ref_name}}]
+    set accepted {}
+    foreach ladder $::env(CLOCK_RESIZE_LOADS) {
+      # With CLOCK_RESIZE_UNIFORM_LEAVES every leaf of a tree gets the cell of its heaviest leaf, so that the
+      # sizes add no skew inside the tree.
+      set uniform [expr {[info exists ::env(CLOCK_RESIZE_UNIFORM_LEAVES)] && $::env(CLOCK_RESIZE_UNIFORM_LEAVES)}]
+      foreach name $pending {
+        set leaf_load 0.0
+        set leaves {}
+        foreach cell [dict get $buffers $name] {
+          if {$uniform && [is_leaf $cell]} {
+            lappend leaves [get_full_name $cell]
+            set leaf_load [expr {max($leaf_load, [output_load $cell])}]
+          }
+        }
+        foreach cell [dict get $buffers $name] {
+          set load [expr {[get_full_name $cell] in $leaves ? $leaf_load : [output_load $cell]}]
+          foreach {master limit} $ladder {
+            if {$load <= $limit} {
+              break
+            }
+          }
+          if {$master ne [get_property $cell ref_name]} {
+            replace_cell $cell $master
+          }
+        }
+      }
+      estimate_parasitics -placement
+      set failed {}
+      foreach name $pending {
+        if {[mean_arrival [dict get $groups $name]] <= $resize_target} {
+          lappend accepted $name
+        } else {
+          lappend failed $name
+        }
+      }
+      foreach name $failed {
+        foreach cell [dict get $buffers $name] master [dict get $original $name] {
+          if {$master ne [get_property $cell ref_name]} {
+            replace_cell $cell $master
+          }
+        }
+      }
+      estimate_parasitics -placement
+      set pending $failed
+    }
+    set resized [dict create]
+    foreach name $accepted {
+      foreach cell [dict get $buffers $name] {
+        dict incr resized [get_property $cell ref_name]
+      }
+    }
+    utl::info FLW 9172 "clock buffer sizes: [llength $accepted] trees resized ($resized), [llength $pending] kept, macro taps as built"
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  # A buffer of the chain adds about stage_delay at the slow corner. The derivative may name a smaller cell
+  # and its delay (CLOCK_BALANCE_BUFFER, CLOCK_BALANCE_STAGE_DELAY); the base keeps sg13g2_buf_8.
+  set stage_delay [expr {[info exists ::env(CLOCK_BALANCE_STAGE_DELAY)] ? $::env(CLOCK_BALANCE_STAGE_DELAY) : 0.11}]
   set tolerance 0.1
-  set balance_master sg13g2_buf_8
+  set balance_master [expr {[info exists ::env(CLOCK_BALANCE_BUFFER)] ? $::env(CLOCK_BALANCE_BUFFER) : "sg13g2_buf_8"}]
+  # With small balance cells the chain goes ahead of the tree's driver, which keeps driving the wire.
+  set balance_at_input [expr {[info exists ::env(CLOCK_BALANCE_AT_INPUT)] && $::env(CLOCK_BALANCE_AT_INPUT)}]
   set inserted 0
   set report [open $::env(REPORTS_DIR)/clock_balance.txt w]
   # The target stays that of the first pass, so that a tree that a buffer pushed too far does not pull
@@ -127,8 +240,13 @@ if {[info exists ::clock_tap_places]} {
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
       set location [lmap value [[sta::sta_to_db_inst $driver] getLocation] {expr {double($value) / $dbu}}]
       for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $balance_master -net $name -location $location \
-          -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
+        if {$balance_at_input} {
+          insert_buffer -buffer_cell $balance_master -load_pins [get_pins -of_objects $driver -filter "direction == input"] \
+            -location $location -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
+        } else {
+          insert_buffer -buffer_cell $balance_master -net $name -location $location \
+            -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
+        }
         incr inserted
       }
       puts $report [format "  %-40s %7.3f ns, %d buffers" $name $mean $count]

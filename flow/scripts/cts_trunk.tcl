@@ -89,6 +89,45 @@ foreach part {0 1 2} label {lower middle upper} {
   }
 }
 
+# GATES FAR FROM THEIR REGISTERS
+# The placer puts a clock gate by its enable logic, up to 700 um from its registers, and the gate buffer's wire
+# to the root of the gated tree then edges at 0.17 ns at the typical corner. With CLOCK_GATE_MOVE_DISTANCE
+# (um, Manhattan) a gate farther than that from its registers' centroid moves halfway towards them. The enable
+# path takes the longer wire, and the legalizer after the tree finds the gate its row.
+if {[info exists ::env(CLOCK_GATE_MOVE_DISTANCE)] && $::env(CLOCK_GATE_MOVE_DISTANCE) ne ""} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match sg13g2_slgcp* $master_name] && ![string match sg13g2_lgcp* $master_name]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    set sink_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set sink_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    lassign [$inst getLocation] x y
+    if {(abs($sink_x - $x) + abs($sink_y - $y)) / double($dbu) > $::env(CLOCK_GATE_MOVE_DISTANCE)} {
+      $inst setLocation [expr {int(($x + $sink_x) / 2.0)}] [expr {int(($y + $sink_y) / 2.0)}]
+      incr moved
+    }
+  }
+  utl::info FLW 9174 "clock gates moved towards their registers: $moved"
+}
+
 # SINKS
 # Flops, clock gates and macro clock pins on the clk net, each by the location of its clock pin.
 set clock_net [[$block findBTerm clk] getNet]
@@ -247,7 +286,30 @@ foreach region $regions {
 }
 set report [open $::env(REPORTS_DIR)/clock_trunk.txt w]
 puts $report [format "%-18s %-7s %9s %9s %6s %6s %6s" tap column x y gates macros flops]
-if {$centre_split} {
+# With CLOCK_CENTRE_HALVES the centre column's groups are split at mid-height, each half's group buffer
+# halfway up its taps, since one group buffer for taps 1,100 um apart gave 0.18 ns edges at their inputs.
+set centre_halves [expr {$centre_split && [info exists ::env(CLOCK_CENTRE_HALVES)] && $::env(CLOCK_CENTRE_HALVES)}]
+set half_nets {}
+if {$centre_halves} {
+  set centre_x [lindex [dict get $columns centre] 0]
+  foreach half {lower upper} {
+    set ys {}
+    dict for {name tap} $taps {
+      lassign $tap tap_column tap_location
+      if {$tap_column eq "centre" && (([lindex $tap_location 1] < $middle_y) == ($half eq "lower"))} {
+        lappend ys [lindex $tap_location 1]
+      }
+    }
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    foreach kind {flop gate} label {"" _gates} {
+      set group [add_buffer clock_trunk_centre${label}_$half $trunk_master $centre_x $y]
+      [$group findITerm A] connect $hub_net
+      set net [drive $group clock_trunk_centre${label}_${half}_net]
+      lappend trunk_nets [$net getName]
+      dict set half_nets $half $kind $net
+    }
+  }
+} elseif {$centre_split} {
   lassign [dict get $columns centre] x y
   set gate_group [add_buffer clock_trunk_centre_gates $trunk_master $x $y]
   [$gate_group findITerm A] connect $hub_net
@@ -256,10 +318,12 @@ if {$centre_split} {
 }
 dict for {column location} $columns {
   lassign $location x y
-  set group [add_buffer clock_trunk_$column $trunk_master $x $y]
-  [$group findITerm A] connect $hub_net
-  set group_net [drive $group clock_trunk_${column}_net]
-  lappend trunk_nets [$group_net getName]
+  if {!$centre_halves || $column ne "centre"} {
+    set group [add_buffer clock_trunk_$column $trunk_master $x $y]
+    [$group findITerm A] connect $hub_net
+    set group_net [drive $group clock_trunk_${column}_net]
+    lappend trunk_nets [$group_net getName]
+  }
 
   dict for {name tap} $taps {
     lassign $tap tap_column tap_location
@@ -278,7 +342,10 @@ dict for {column location} $columns {
         continue
       }
       set buffer [add_buffer clock_tap_${name}_$label $trunk_master $tap_x $tap_y]
-      if {$centre_split && $column eq "centre" && $kind eq "gate"} {
+      if {$centre_halves && $column eq "centre"} {
+        set half [expr {$tap_y < $middle_y ? "lower" : "upper"}]
+        [$buffer findITerm A] connect [dict get $half_nets $half [expr {$kind eq "gate" ? "gate" : "flop"}]]
+      } elseif {$centre_split && $column eq "centre" && $kind eq "gate"} {
         [$buffer findITerm A] connect $gate_group_net
       } else {
         [$buffer findITerm A] connect $group_net

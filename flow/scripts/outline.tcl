@@ -32,6 +32,15 @@ set site_width 0.48
 set core_height [expr {ceil(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set die_width [expr {ceil($aspect * $die_height / $site_width) * $site_width}]
+
+# A frozen outline (OUTLINE_DIE, width and height in um) replaces the derived one, whatever the netlist's area.
+if {[info exists ::env(OUTLINE_DIE)]} {
+  lassign $::env(OUTLINE_DIE) die_width die_height
+  set core_height [expr {$die_height - 2.0 * $margin_y}]
+  if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "outline: the frozen die height $die_height um leaves no whole number of rows"
+  }
+}
 set core_width [expr {$die_width - 2.0 * $margin_x}]
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
