@@ -270,3 +270,88 @@ dispatcher and the assembler, that the derivative has no metal-only revision pla
 merge loop's slack, and how ``FIT_STATUS`` counts exhausted fits of both engines. The placement ratio of 1.324 is
 the base's, measured before the repairs at placement got their 25% margins, so the first placement measures the
 derivative's own.
+
+Clock and register power of the derivative
+------------------------------------------
+
+Release 1.2 changes the derivative's clock tree and, with new clock gates, its sources (section Clock and
+register power of the Dual-engine derivative note). That plan was read in the same way, by a reviewer who had no
+part in it and had only the requirements and the plans. The trials at the tree that the rows name ran on run R12's
+placement (record R13), before the first placement of the changed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Four centre group buffers halfway up their halves put 1,100 to 1,400 um more trunk wire on the hub's net
+       (0.6 pF against 0.3 pF), so the hub would edge in 0.175 ns at the typical corner and every sink would
+       arrive 0.06 to 0.1 ns later, against 0.011 ns of headroom under the 2.7 ns cap.
+     - high
+     - None needed. With the halves (trial E2) the insertion at the tree read 2.766 ns against 2.775 ns without
+       them (trial E), and no trunk pin is among the pins over 0.15 ns at any corner.
+     - trials E and E2, and the clock report of the routed layout
+   * - P2
+     - A new clock gate moves its registers from a free tap to a gate tap, which adds the trees to the gates and
+       the gate itself (0.23 ns), so a gated tree could become the latest and raise the insertion.
+     - high
+     - The far gates move towards their registers before the tree (``CLOCK_GATE_MOVE_DISTANCE``), which took the
+       latest tree from 2.74 to 2.62 ns on R12's placement (trial E5). On the first placement with the 23 new
+       gates (trial H) the insertion at the tree read 2.771 ns at the slow corner, against 2.776 ns for R12, whose
+       routed layout read 2.689 ns. The latest sink hangs on the dispatcher's load gate, which R12 has too.
+     - the clock report at the tree of the first placement with the gates, and of the routed layout
+   * - P3
+     - A leaf of 59 fF gets a ``buf_4`` (0.230 ns at the slow corner) and one of 61 fF a ``buf_8`` (0.170 ns), so
+       one tree's leaves could differ by 0.06 ns, which its padding does not correct.
+     - medium
+     - Tried as a rule that gives every leaf of a tree the cell of its heaviest leaf (trial E5 against E6). It cost
+       3.2 mW of clock power (18.55 against 15.38 mW) for 0.07 ns less skew at the slow corner (0.285 against
+       0.354 ns), and the worst setup and hold slack at the tree came out no better (0.000 against +0.061 ns,
+       +0.073 against +0.093 ns). It is left off (``CLOCK_RESIZE_UNIFORM_LEAVES``).
+     - trials E5 and E6, and sign-off's timing on the routed layout
+   * - P4
+     - The ECO stage makes a clock-tree buffer with a slow edge the strongest buffer. If it acted at 75% of
+       0.15 ns, every resized leaf would qualify and return to ``buf_16`` without its padding.
+     - medium
+     - None needed. The ECO stage acts from 0.19 ns at the slow corner, and a ``buf_4`` leaf at 0.06 pF edges in
+       about 0.12 ns there.
+     - the ECO log's count of such buffers (FLW-9202) in the routed run
+   * - P5
+     - The banks' and the queue's read words load on every cycle, so a gate on them needs a new enable (the read
+       of the cycle before), which the plan did not describe.
+     - medium
+     - Adopted as the second fix. The gate of each macro's capture register opens on the read of the cycle before
+       (``read_last``, which synthesis merges with the existing registered read enables), so the register loads in
+       exactly the cycles in which the macro's output has changed. An enable forced to 1 is the old register, which
+       no test can tell apart.
+     - the derivative's bench and mutants on the patched sources
+   * - P6
+     - Gates that remove the enable multiplexers of 730 flops would take the starting utilization from 0.5187 to
+       about 0.515, the edge of the floorplan check's band.
+     - low
+     - The outline is frozen at R12's die, as the specification now sets, so the floorplan check holds the die to
+       the frozen one and reports the utilization on it.
+     - ``make check-floorplan`` and its ``frozen_die`` case in ``make test-check-floorplan``
+   * - P7
+     - The expected saving of step 1 (about 9 mW) assumes every buffer becomes a ``buf_4``. With ``buf_8``
+       leaves it is about 12 mW.
+     - low
+     - The plan gives a range of 9 to 12 mW. Trial E6 measured 11.7 mW for the leaves and inner trees, a saving of
+       9.0 mW.
+     - trial E6
+   * - P8
+     - Resized macro taps edge more slowly at the SRAM clock pins (0.10 to 0.12 ns at the slow corner), which
+       raises the SRAM address hold by 0.04 to 0.07 ns.
+     - low
+     - The macro taps keep the tree builder's buffers.
+     - sign-off's hold at the fast and slow corners
+
+The review found no fault in hold on the hit inputs (about +1.4 ns at the fast corner), in the enable setup of
+the new gates (a budget of 5.5 ns against about 1.2 ns of path), in scan shift through gates whose test enable
+opens them, in the port registers' offset from the mean, in the slew of the resized leaves and the balance stages,
+or in the power arithmetic and the macro correction.

@@ -448,7 +448,7 @@ Changes, in order, with what each should save
    ``buf_4`` to 0.06 pF, ``buf_8`` to 0.12 pF, else ``buf_16``), from the leaves up, and a milder ladder where
    the first makes it too late. The latest trees keep their buffers, so the insertion does not move. A leaf of
    eight flops at a ``buf_4`` edges in about 0.08 ns at the typical corner. This should take the leaves and
-   inner trees from 20.7 to about 9 mW.
+   inner trees from 20.7 mW to between 9 mW (every buffer a ``buf_4``) and 12 mW (every one a ``buf_8``).
 2. Balance buffers. The padding uses ``sg13g2_buf_2`` (0.13 ns a stage at the slow corner) ahead of each
    tree's driver, which keeps driving the wire, in place of ``buf_8`` behind it. Resized trees arrive later and
    need fewer stages. This should take 2.15 mW to about 0.6 mW.
@@ -456,7 +456,12 @@ Changes, in order, with what each should save
    capacitance.
 4. Clock gates on the ungated groups above that load in under 2% of cycles (a patch of the derivative's
    sources in ``dual/``). About 730 flops and 4.1 mW of register power, with their free leaves, should fall by
-   about four fifths, about 3.5 mW.
+   about four fifths, about 3.5 mW. The patch adds 23 gates on about 740 flops: the scanner's held groups and
+   window settings, the record assembler's word, the register file's settings, counters and read hold, the
+   map's group flags, and the capture register of each macro, whose gate opens on the read of the cycle before.
+   Each always block on a gated clock has no enable of its own, so the enable multiplexers go (synthesis gives
+   49,168 cells against 49,544). The gates of registers with a non-zero reset value also open in reset, so
+   that a reset that starts without an edge still loads them.
 5. Routing rule. The tree below the taps keeps the default rule (``-apply_ndr none``), the least switched
    capacitance. Only the trunk nets (0.48 mW) are routed at double width and spacing, for their resistance
    across the die.
@@ -485,6 +490,15 @@ The one pin over the clock-slew limit in R12 (0.152 ns at the typical corner) wa
 centre group's net, which reaches six taps over 1,100 um of the centre column. The derivative splits the centre
 column's two groups at mid-height into four (``CLOCK_CENTRE_HALVES``), each group buffer halfway up its half's
 taps, so the hub drives six groups.
+
+On R12's placement six clock gates stand 450 to 700 um from their registers, where the placer put them by their
+enable logic, and their gate buffers drive that wire to the root of the gated tree (0.175 ns at the typical
+corner at the tree). These trees were also the latest ones. Before the tree is built, a gate farther than 450 um
+from its registers' centroid moves halfway towards them (``CLOCK_GATE_MOVE_DISTANCE``), and its enable takes the
+longer wire (the enables have over 3 ns of slack). A repeater halfway on such a branch was tried first (trial E3)
+and added 0.04 ns to the latest tree. With the moves the latest tree's mean fell from 2.74 to 2.62 ns (trial E5),
+and the resized trees must stay 0.1 ns ahead of it. The macro taps keep the tree builder's buffers, since a slower
+edge at an SRAM clock pin raises its address hold.
 
 The outline is frozen at R12's die (``OUTLINE_DIE``, 2256.00 x 1409.94 um). The clock gates of step 4 change the
 synthesized area, so the starting utilization moves from R12's 0.5187 by the area that they add or remove, and
