@@ -242,3 +242,21 @@ is standard cells without macros. A dash means the run did not reach that figure
      - 0
      - 0
      - 1,335,598 (with tree and repair)
+   * - derivative, clock-power trials E to E6 on R12's placement
+     - R13
+     - clock tree
+     - +0.061 (E6, after the tree's repair)
+     - 0
+     - +0.093 (fast, E6)
+     - -
+     - -
+     - -
+   * - derivative H, first placement with the new clock gates
+     - R13
+     - clock tree
+     - +0.101 (placement repair), +0.096 (after the tree)
+     - 0
+     - +0.100 (fast)
+     - -
+     - -
+     - -
