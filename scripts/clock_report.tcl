@@ -19,34 +19,8 @@ set ::clock_tree_built 1
 read_sdc constraints/heze_cfu_$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# PARASITICS
-# A routed layout is extracted with the kit's rules, its capacitance scaled by 12% towards the corner as
-# sign-off does.
-# Earlier stages are estimated from their global routes or from placement.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-  set spef $::env(OBJECTS_DIR)/clock_report_$corner.spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-  set parasitics "extracted x$scale"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set parasitics "estimated from global routes"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+source [file join [file dirname [info script]] parasitics.tcl]
+set parasitics [load_parasitics [dict get {slow 1.12 fast 0.88 typ 1.0} $corner] clock_report_$corner]
 
 # SINKS
 # Every flop and macro clock pin, with its latest and earliest rising arrival.

@@ -7,30 +7,8 @@ set ::clock_tree_built 1
 read_sdc constraints/heze_cfu_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# PARASITICS
-# A routed layout is extracted with the kit's rules, earlier stages are estimated.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/power_estimate.spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-  set parasitics "extracted"
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-  set parasitics "estimated from global routes"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+source [file join [file dirname [info script]] parasitics.tcl]
+set parasitics [load_parasitics 1.0 power_estimate]
 set_propagated_clock [all_clocks]
 
 # ACTIVITY
@@ -138,7 +116,7 @@ close $table
 
 # CLOCK NETS
 set nets_out [open $::env(POWER_NETS) w]
-puts $nets_out "net\tgated\tdriver\tloads\tpin_cap_pf\twire_cap_pf"
+puts $nets_out "net\tgated\tdriver\tloads\tpin_cap_pf\twire_cap_pf\twire_um"
 foreach entry $clock_nets {
   lassign $entry net gated
   set sta_net [sta::find_net [$net getName]]
@@ -156,7 +134,9 @@ foreach entry $clock_nets {
       incr loads
     }
   }
-  puts $nets_out [join [list [$net getName] [expr {$gated ? "gated" : "free"}] $driver $loads $pin_cap $wire_cap] \t]
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / [$block getDbUnitsPerMicron]}]
+  puts $nets_out [join [list [$net getName] [expr {$gated ? "gated" : "free"}] $driver $loads $pin_cap $wire_cap $length] \t]
 }
 close $nets_out
 puts "power estimate: $parasitics, [llength $clock_nets] clock nets"
