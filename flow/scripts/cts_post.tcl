@@ -102,6 +102,24 @@ proc is_leaf {cell} {
   return 0
 }
 
+# With CLOCK_BALANCE_AHEAD_OF_GATES the padding of a gate's only tree goes ahead of the gate's clock pin. The tree
+# arrives as late as before, and the gate's enable check gains the padding, since the gate's clock pin is a
+# gated tree's depth earlier than the registers that compute its enable (-0.02 ns at global route on engine 1's
+# worst-strip gate, run R14's first attempt).
+proc balance_entry {driver} {
+  set input [get_pins -of_objects $driver -filter "direction == input"]
+  if {![info exists ::env(CLOCK_BALANCE_AHEAD_OF_GATES)] || !$::env(CLOCK_BALANCE_AHEAD_OF_GATES)} {
+    return $input
+  }
+  set net [get_nets -of_objects $input]
+  set source [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  if {[string match sg13g2_*lgcp* [get_property $source ref_name]] &&
+      [llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
+    return [get_pins -of_objects $source -filter "lib_pin_name == CLK"]
+  }
+  return $input
+}
+
 if {[info exists ::clock_tap_places]} {
   set_propagated_clock [all_clocks]
 
@@ -239,9 +257,10 @@ if {[info exists ::clock_tap_places]} {
       }
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
       set location [lmap value [[sta::sta_to_db_inst $driver] getLocation] {expr {double($value) / $dbu}}]
+      set entry [balance_entry $driver]
       for {set index 0} {$index < $count} {incr index} {
         if {$balance_at_input} {
-          insert_buffer -buffer_cell $balance_master -load_pins [get_pins -of_objects $driver -filter "direction == input"] \
+          insert_buffer -buffer_cell $balance_master -load_pins $entry \
             -location $location -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
         } else {
           insert_buffer -buffer_cell $balance_master -net $name -location $location \
