@@ -351,6 +351,27 @@ placement (record R13), before the first placement of the changed design.
      - The macro taps keep the tree builder's buffers.
      - sign-off's hold at the fast and slow corners
 
+The first attempt of run R14 showed one more case, which the review had judged clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P9
+     - The enable of engine 1's worst-strip gate read -0.021 ns at global route. The gate's clock pin stands at
+       1.21 ns, a gated tree's depth ahead of the residual registers (2.34 ns) whose 17 levels of logic compute
+       the enable, and its tree was padded by one stage behind the gate.
+     - high
+     - Where a gate drives only one tree, its padding goes ahead of the gate's clock pin
+       (``CLOCK_BALANCE_AHEAD_OF_GATES``), so the gate's clock moves later by the padding and its tree stays as
+       late as before.
+     - trial I (record R13) and sign-off's timing of run R14
+
 The review found no fault in hold on the hit inputs (about +1.4 ns at the fast corner), in the enable setup of
 the new gates (a budget of 5.5 ns against about 1.2 ns of path), in scan shift through gates whose test enable
 opens them, in the port registers' offset from the mean, in the slew of the resized leaves and the balance stages,

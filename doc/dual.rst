@@ -486,6 +486,11 @@ the selects of a multiplier's 34 rows 450 um away through a tree of ``buf_1`` an
 clock pin to the first gate). Both get copies of their own (``DUPLICATE_REGISTERS``), like ``op_d``, so that each
 copy is placed by its share of the rows.
 
+A clock gate's enable is checked at the gate's clock pin, which arrives a gated tree's depth (about 1.1 ns)
+before the registers that compute the enable. Where a gate drives only one tree, the hook puts that tree's
+padding ahead of the gate's clock pin instead of behind the gate (``CLOCK_BALANCE_AHEAD_OF_GATES``), so the
+enable check gains the padding and the registers see the same arrival (case P9 of the review).
+
 The one pin over the clock-slew limit in R12 (0.152 ns at the typical corner) was a centre flop tap's input on the
 centre group's net, which reaches six taps over 1,100 um of the centre column. The derivative splits the centre
 column's two groups at mid-height into four (``CLOCK_CENTRE_HALVES``), each group buffer halfway up its half's

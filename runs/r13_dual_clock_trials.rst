@@ -28,6 +28,8 @@ What each trial changed
 * H: E6's settings on the first placement with the 23 new clock gates and the copies of ``op_nb`` and
   ``op_na_high``. Its power uses R12's activity, which does not name the new gates' enables, so the timer
   propagates them and the figure is rough.
+* I: H's placement with the padding of a gate's only tree ahead of the gate's clock pin
+  (``CLOCK_BALANCE_AHEAD_OF_GATES``).
 
 Results
 -------
@@ -175,6 +177,16 @@ Results
      - 0.143
      - 0
      - +0.096
+   * - I
+     - -
+     - -
+     - 361
+     - 713
+     - -
+     - -
+     - -
+     - -
+     - +0.094
 
 Cause and fix
 -------------
@@ -198,3 +210,12 @@ copies of the operand selects took the setup slack after the tree's repair from 
 the placement repair ended at +0.101 ns. A placed netlist of H passed sign-off's crossings, structure, size and
 equivalence checks (``--only``). Not run on any trial: routing, and sign-off's power, which needs the final
 layout.
+
+The first attempt of run R14 (commit 8fe1aa9, H's settings) was stopped after global routing. Its repair there
+ended at -0.021 ns on the enable of engine 1's worst-strip gate (``u_worst_gate``), whose clock pin stands at
+1.21 ns while the residual registers that compute the enable are clocked at 2.34 ns. That gate's tree was padded
+by one stage behind the gate. Trial I moves such padding ahead of the gate's clock pin, which makes the gate's
+clock 0.1 ns later with its tree as late as before. After the tree's own repair the gate checks read the same
+(+0.094 ns against +0.096 ns), since that repair works only to its margin and H had already sized the path, but
+I leaves the path's cells for the repair after global routing. Trial I was not routed; the second attempt of R14
+is the run that measures it.
