@@ -182,13 +182,12 @@ def main():
         split[(net["gated"], "wire")] += switching * wire_cap / total_cap
         split[(net["gated"], "pin_pf")] += pin_cap
         split[(net["gated"], "wire_pf")] += wire_cap
-        split[(net["gated"], "wire_um")] += float(net["wire_um"])
         counts[net["gated"]] += 1
     print("\nClock nets: switching power by load pins and wire (mW), capacitance (pF)")
     for gated in ("free", "gated"):
         print(f"  {gated:<6} {counts[gated]:5d} nets  pins {split[(gated, 'pins')]:7.3f} mW "
               f"({split[(gated, 'pin_pf')]:7.2f} pF)  wire {split[(gated, 'wire')]:7.3f} mW "
-              f"({split[(gated, 'wire_pf')]:7.2f} pF, {split[(gated, 'wire_um')] / 1e3:7.1f} mm routed)")
+              f"({split[(gated, 'wire_pf')]:7.2f} pF)")
 
     print("\nRegisters by unit (mW)")
     print(f"  {'unit':<40} {'branch':<6} {'flops':>6} {'internal':>9} {'total':>8}")

@@ -116,7 +116,7 @@ close $table
 
 # CLOCK NETS
 set nets_out [open $::env(POWER_NETS) w]
-puts $nets_out "net\tgated\tdriver\tloads\tpin_cap_pf\twire_cap_pf\twire_um"
+puts $nets_out "net\tgated\tdriver\tloads\tpin_cap_pf\twire_cap_pf"
 foreach entry $clock_nets {
   lassign $entry net gated
   set sta_net [sta::find_net [$net getName]]
@@ -134,9 +134,7 @@ foreach entry $clock_nets {
       incr loads
     }
   }
-  set wire [$net getWire]
-  set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / [$block getDbUnitsPerMicron]}]
-  puts $nets_out [join [list [$net getName] [expr {$gated ? "gated" : "free"}] $driver $loads $pin_cap $wire_cap $length] \t]
+  puts $nets_out [join [list [$net getName] [expr {$gated ? "gated" : "free"}] $driver $loads $pin_cap $wire_cap] \t]
 }
 close $nets_out
 puts "power estimate: $parasitics, [llength $clock_nets] clock nets"
