@@ -46,8 +46,11 @@ export SPARE_GROUP_PITCH = 122
 export CLOCK_CENTRE_SPLIT = 1
 export CLOCK_CENTRE_HALVES = 1
 
-
-# Clock power (trial settings, judged at the tree)
+# CLOCK POWER
+# The tree builder's buffers stay the stock choice, and the hook after the tree gives each tree that arrives
+# early the smallest buffers for its loads (record R13). Balance stages are sg13g2_buf_2 ahead of each tree's
+# driver, or ahead of the gate where a gate drives one tree. Gates far from their registers move towards them,
+# and the operand selects launch one tree level early (the plan gives the reasons).
 CLOCK_SINK_BUFFER ?= sg13g2_buf_16
 CLOCK_TREE_BUFFER ?= sg13g2_buf_16
 CLOCK_ROOT_BUFFER ?= sg13g2_buf_16
@@ -64,4 +67,6 @@ CLOCK_BALANCE_STAGE_DELAY ?= 0.13
 CLOCK_BALANCE_AT_INPUT ?= 1
 CLOCK_BALANCE_AHEAD_OF_GATES ?= 1
 CLOCK_GATE_MOVE_DISTANCE ?= 450
-export CLOCK_BALANCE_AHEAD_OF_GATES CLOCK_GATE_MOVE_DISTANCE CLOCK_RESIZE_LOADS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STAGE_DELAY CLOCK_BALANCE_AT_INPUT
+CLOCK_EARLY_REGISTERS ?= g_engine*.u_engine.op_nb g_engine*.u_engine.op_na_low g_engine*.u_engine.op_na_high \
+  g_engine*.u_engine.a_negate
+export CLOCK_EARLY_REGISTERS CLOCK_BALANCE_AHEAD_OF_GATES CLOCK_GATE_MOVE_DISTANCE CLOCK_RESIZE_LOADS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STAGE_DELAY CLOCK_BALANCE_AT_INPUT

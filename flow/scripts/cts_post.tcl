@@ -281,6 +281,43 @@ if {[info exists ::clock_tap_places]} {
   close $report
 }
 
+# EARLY LAUNCH
+# The operand selects of the multipliers start the worst setup paths after routing (run R14's first layout:
+# engine 1's op_nb to multiplier B at -0.003 ns, its own input at +5.7 ns), launched from the late side of a free
+# tap's tree against a gated tree that arrives 0.36 ns earlier at the slow corner. Each register that
+# CLOCK_EARLY_REGISTERS names (patterns with * as the only wildcard) moves its clock pin one level up its
+# tree, onto the input net of its leaf buffer, so that it launches a stage earlier. The hold repair below
+# covers its outputs.
+if {[info exists ::env(CLOCK_EARLY_REGISTERS)] && $::env(CLOCK_EARLY_REGISTERS) ne ""} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set register [lindex [split $name \$] 0]
+    set matched 0
+    foreach pattern $::env(CLOCK_EARLY_REGISTERS) {
+      if {[string match $pattern $register]} {
+        set matched 1
+        break
+      }
+    }
+    set clock [$inst findITerm CLK]
+    if {!$matched || $clock eq "NULL" || [$inst findITerm Q] eq "NULL"} {
+      continue
+    }
+    set leaf_net [$clock getNet]
+    set leaf [lindex [lmap iterm [$leaf_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set parent_net [[$leaf findITerm A] getNet]
+    $clock disconnect
+    $clock connect $parent_net
+    incr moved
+  }
+  utl::info FLW 9175 "early launch: $moved registers clocked one tree level up"
+  estimate_parasitics -placement
+}
+
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the mean clock arrival, which exists only once the tree is built, so the
 # constraints are read again before any repair.
