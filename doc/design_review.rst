@@ -318,9 +318,12 @@ placement (record R13), before the first placement of the changed design.
      - The ECO stage makes a clock-tree buffer with a slow edge the strongest buffer. If it acted at 75% of
        0.15 ns, every resized leaf would qualify and return to ``buf_16`` without its padding.
      - medium
-     - None needed. The ECO stage acts from 0.19 ns at the slow corner, and a ``buf_4`` leaf at 0.06 pF edges in
-       about 0.12 ns there.
-     - the ECO log's count of such buffers (FLW-9202) in the routed run
+     - The ECO stage acts from 0.19 ns at the slow corner, and a ``buf_4`` leaf at 0.06 pF edges in about 0.12 ns
+       there. On the routed layout of run R14 it made 23 resized roots of gated trees the strongest buffer, since
+       their routed wires came out longer than placement estimated. No fix in this release: those trees arrive
+       earlier than their padding assumed, which the clock report and sign-off's timing measure. The weakness is
+       listed.
+     - the ECO log's count of such buffers (FLW-9202) in runs R14 and R16, and their clock reports
    * - P5
      - The banks' and the queue's read words load on every cycle, so a gate on them needs a new enable (the read
        of the cycle before), which the plan did not describe.
