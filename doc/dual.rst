@@ -484,7 +484,11 @@ products of multiplier B, with its capture clock 0.26 ns earlier than its launch
 resized tree the worst paths start at the operand selects ``op_nb`` and ``op_na_high`` of engine 1. Each drives
 the selects of a multiplier's 34 rows 450 um away through a tree of ``buf_1`` and ``buf_2`` (1.5 ns from the
 clock pin to the first gate). Both get copies of their own (``DUPLICATE_REGISTERS``), like ``op_d``, so that each
-copy is placed by its share of the rows.
+copy is placed by its share of the rows. On the routed layout of run R14 the worst path still ran from ``op_nb`` to multiplier B's
+partial products, with 0.36 ns of clock skew against it at the slow corner (the launch on the late side of a
+free tap's tree, the capture on a gated tree). The operand selects have 2.9 to 5.7 ns to spare on their own
+inputs, so ``op_nb``, ``op_na_low``, ``op_na_high`` and ``a_negate`` with their copies are clocked one level up their
+tree, from the input net of their leaf buffer (``CLOCK_EARLY_REGISTERS``), about 0.25 ns earlier.
 
 A clock gate's enable is checked at the gate's clock pin, which arrives a gated tree's depth (about 1.1 ns)
 before the registers that compute the enable. Where a gate drives only one tree, the hook puts that tree's
