@@ -68,5 +68,5 @@ CLOCK_BALANCE_AT_INPUT ?= 1
 CLOCK_BALANCE_AHEAD_OF_GATES ?= 1
 CLOCK_GATE_MOVE_DISTANCE ?= 450
 CLOCK_EARLY_REGISTERS ?= g_engine*.u_engine.op_nb g_engine*.u_engine.op_na_low g_engine*.u_engine.op_na_high \
-  g_engine*.u_engine.a_negate
+  g_engine*.u_engine.a_negate g_engine[1].u_engine.op_d
 export CLOCK_EARLY_REGISTERS CLOCK_BALANCE_AHEAD_OF_GATES CLOCK_GATE_MOVE_DISTANCE CLOCK_RESIZE_LOADS CLOCK_BALANCE_BUFFER CLOCK_BALANCE_STAGE_DELAY CLOCK_BALANCE_AT_INPUT

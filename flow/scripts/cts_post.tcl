@@ -281,6 +281,21 @@ if {[info exists ::clock_tap_places]} {
   close $report
 }
 
+# A name pattern with * as its only wildcard, as a regular expression
+proc pattern_expression {pattern} {
+  set expression "^"
+  foreach character [split $pattern ""] {
+    if {$character eq "*"} {
+      append expression ".*"
+    } elseif {[string is alnum $character] || $character eq "_"} {
+      append expression $character
+    } else {
+      append expression "\\$character"
+    }
+  }
+  return "$expression\$"
+}
+
 # EARLY LAUNCH
 # The operand selects of the multipliers start the worst setup paths after routing (run R14's first layout:
 # engine 1's op_nb to multiplier B at -0.003 ns, its own input at +5.7 ns), launched from the late side of a free
@@ -295,7 +310,7 @@ if {[info exists ::env(CLOCK_EARLY_REGISTERS)] && $::env(CLOCK_EARLY_REGISTERS) 
     set register [lindex [split $name \$] 0]
     set matched 0
     foreach pattern $::env(CLOCK_EARLY_REGISTERS) {
-      if {[string match $pattern $register]} {
+      if {[regexp [pattern_expression $pattern] $register]} {
         set matched 1
         break
       }
