@@ -1,5 +1,5 @@
-R14: two attempts at release 1.2's derivative that did not close
-================================================================
+R14 and R16: attempts at release 1.2's derivative that did not close
+====================================================================
 
 Both attempts were ``make signoff-dual NUM_CORES=8`` from a clean checkout, beside ``make signoff`` of release
 1.0 at 4 threads (run R15 for the second).
@@ -65,3 +65,12 @@ The ECO stage made 23 clock-tree buffers the strongest buffer (review case P4). 
 that the hook had resized to ``sg13g2_buf_4`` for a load estimated from placement, and their routed wires edge
 over 0.19 ns at the slow corner. Each such tree then arrives earlier than its padding assumed. This is listed
 as a weakness of the resize rule, which judges a buffer's load on estimated wires.
+
+Run R16, commit ef261bc
+-----------------------
+
+With the four operand selects clocked one level early (12 registers with their copies), the repair after global
+routing ended at -0.017 ns, again on ``product_sum[27]`` of engine 1's multiplier B, now from engine 1's ``op_d``
+(launch 2.51 ns, capture 2.14 ns with the early derate, -0.03 ns in our own reading of the global route).
+``op_d`` of engine 1 has +0.77 ns on its own input, and engine 0's only +0.18 ns, so commit 43f180d adds engine
+1's ``op_d`` alone to ``CLOCK_EARLY_REGISTERS``, and the run was stopped after global routing.
