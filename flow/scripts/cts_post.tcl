@@ -305,6 +305,7 @@ proc pattern_expression {pattern} {
 # covers its outputs.
 if {[info exists ::env(CLOCK_EARLY_REGISTERS)] && $::env(CLOCK_EARLY_REGISTERS) ne ""} {
   set moved 0
+  set skipped 0
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     set register [lindex [split $name \$] 0]
@@ -324,12 +325,18 @@ if {[info exists ::env(CLOCK_EARLY_REGISTERS)] && $::env(CLOCK_EARLY_REGISTERS) 
     if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
       continue
     }
+    # The parent keeps the kit's fanout limit of 8 (run R18 put 14 loads on one parent).
     set parent_net [[$leaf findITerm A] getNet]
+    set parent_loads [llength [lmap iterm [$parent_net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$parent_loads >= 8} {
+      incr skipped
+      continue
+    }
     $clock disconnect
     $clock connect $parent_net
     incr moved
   }
-  utl::info FLW 9175 "early launch: $moved registers clocked one tree level up"
+  utl::info FLW 9175 "early launch: $moved registers clocked one tree level up, $skipped left where the parent has 8 loads"
   estimate_parasitics -placement
 }
 
