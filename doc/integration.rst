@@ -408,6 +408,16 @@ The derivative differs from the base in the following, and in nothing else that 
      - passes
      - passes
 
+The derivative's release 1.2 is not signed off yet, so its views stay release 1.1's. Its candidate layout (run
+R18, record ``runs/r18_dual_signoff.rst``) keeps the ports, pins, die and function, and changes what integration
+sees as follows. The ``clk`` pin drives the same first trunk buffer (``sg13g2_buf_16``). Insertion is 2.687,
+1.706 and 1.183 ns at the slow, typical and fast corners (release 1.1: 2.689, 1.732 and 1.195 ns), skew 0.456,
+0.292 and 0.220 ns. Power on the workload at the typical corner is 38.05 mW (clock network 13.62,
+sequential 14.31, combinational 9.94, macros 0.18) against 55.41 mW. The macro figure is the timer's reading
+of the SRAM's typical view, and counted by access the macros draw about 2.1 mW, so a chip budget should
+carry about 40.0 mW for the block. 23 more clock gates have ``scan_en`` as their test enable, as the
+others, so shift mode and the chains keep their form (8 chains of 1,147 or 1,148 on ``clk``, 79 on ``pclk``).
+
 Pins keep their edges, order and layers. Their positions follow the larger die:
 
 .. list-table::

@@ -260,3 +260,57 @@ is standard cells without macros. A dash means the run did not reach that figure
      - -
      - -
      - -
+   * - derivative, first attempt at 8fe1aa9, stopped after global route
+     - R14
+     - global route
+     - -0.021 (repair)
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - derivative, second attempt at 1d250ca, sign-off not run
+     - R14
+     - GDS
+     - -0.003 (flow's extraction)
+     - -
+     - +0.030 (fast, flow)
+     - 0
+     - 0
+     - -
+   * - release 1.0 at 1d250ca, both revisions
+     - R15
+     - GDS, sign-off
+     - +0.111 (sign-off)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 966,389 (with tree and repair)
+   * - derivative at ef261bc, stopped after global route
+     - R16
+     - global route
+     - -0.017 (repair)
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - release 1.0 at ef261bc, both revisions
+     - R17
+     - GDS, sign-off
+     - +0.111 (sign-off)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 966,389 (with tree and repair)
+   * - derivative at 43f180d, release 1.2's candidate, failed on a clock fanout
+     - R18
+     - GDS, sign-off
+     - +0.100 (sign-off)
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 1,239,620 (with tree and repair)

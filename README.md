@@ -9,14 +9,15 @@ SG13G2 at 140 MHz, with eight two-port 256x32 SRAMs, full scan and clock gating.
 base revision for the engineering run, and a metal-only respin for the production run that changes the gap rule
 of the cluster former and adds a sticky bit to `FIT_STATUS`. A derivative, `heze_cfu_dual`, carries two fit
 engines and the production function for one eight-strip cluster every 40 cycles, in an outline of its own
-(release 1.1).
+(release 1.1). Its release 1.2, which cuts the clock and register power, is built but not yet signed off.
 
 ![Routed base layout, made by make routed-picture](runs/routed.png) ![Spare groups, used ones in red, made by make spare-map](runs/spare_map.png)
 
 ![Routed derivative, made by make dual-pictures](runs/dual_routed.png)
 
-Both revisions and the derivative are signed off (the derivative with two project targets open, see Release
-1.1). Run R08 (`make signoff` from a clean checkout, record
+Both revisions and the derivative's release 1.1 are signed off (the derivative with two project targets open,
+see Release 1.1). Release 1.2 of the derivative is not: its run R18 met the power, timing and clock targets
+but failed sign-off on the fanout of one clock net (see Release 1.2). Run R08 (`make signoff` from a clean checkout, record
 `runs/r08_second_eco_round.rst`) built both, and `signoff run --release` on its layouts gives SIGNOFF PASS for
 each (release 1.0, below). The respin is frozen to the base as a metal-only change (no cell added,
 removed, resized or moved), proved equivalent to the patched RTL, and the layer comparison of the two GDS finds
@@ -71,31 +72,45 @@ renewed with `--record` on its layouts.
 ### Dual-engine derivative
 
 `heze_cfu_dual`, configuration `signoff/heze_cfu_dual.toml` with the specification's limits
-`signoff/heze_cfu_dual.limits.toml`. R12 is `make signoff-dual` from a clean checkout at commit ba9166b, brought
-to 5c3d5f1 for the ECO stage's extra sizing rounds and what follows them (record `runs/r12_dual_signoff.rst`).
+`signoff/heze_cfu_dual.limits.toml`. Release 1.1's figures come from run R12, `make signoff-dual` from a clean
+checkout at commit ba9166b, brought to 5c3d5f1 for the ECO stage's extra sizing rounds (record
+`runs/r12_dual_signoff.rst`). R18 is `make signoff-dual` from a clean checkout at commit 43f180d, release 1.2's
+candidate, which failed sign-off on one clock net's fanout (record `runs/r18_dual_signoff.rst`). Its sign-off
+figures come from the `--record` run on its layout.
 
-| target | specification | measured | run |
+| target | specification | release 1.1 (R12) | R18 (43f180d, not signed off) |
 | --- | --- | --- | --- |
-| throughput | one eight-strip cluster with two refits every 40 cycles, two engines | 33.86 cycles, `ID` reports 2 engines (goals `bench_cluster_interval`, `bench_fit_engines`) | R12 |
-| function | the production revision's, with two engines | bench 16 of 16 on the derivative's sources, with its own cases; the probe sees records held for order, both engines working when the queue fills and at a core reset in mid-traffic, and both engines blocked by a full queue in long stretches of `rec_ready` low (`make dual-probe`) | R12, CI |
-| cells | at most 108,000 | 47,003 logic cells at synthesis (49,536 with buffers and ties); 74,579 placed cells, 1,335,598 um2, 4.419 m of wire at the end | R12 |
-| core clock | 140 MHz at the slow corner, 0.21 ns uncertainty, 5% derate | setup slack +0.001 ns (sign-off); project margin +0.05 ns not met | R12 |
-| hold | 50 ps, slow and fast | +0.057 ns at the fast corner, project margin +0.03 ns met | R12 |
-| merge loop slack | at least 0.6 ns | 3.651 ns, routed | R12 |
-| clock insertion | at most 2.7 ns at every corner | 2.689 ns slow, 1.732 ns typical, 1.195 ns fast (own script) | R12 |
-| clock skew | at most 0.6 ns | 0.405 ns slow, 0.271 ns typical, 0.184 ns fast (own script) | R12 |
-| port registers | within 0.3 ns of the mean | within 0.119 ns (slow) | R12 |
-| clock slew | at most 0.15 ns at the typical corner on every clock-tree pin | 0.152 ns on one pin of 17,491 (`clock_tap_centre_lower_east_flops/A`, own script), not met; sign-off's `clocks` check passes | R12 |
-| outline | 1.6:1, 52% starting utilization | 2256.00 x 1409.94 um die (3,180,806 um2), 1.6001, 0.5187 | R12 |
-| pin edges | as the base | as specified, clk 15.1 um from the corner | R12 |
-| layers | as the base | as specified | R12 |
-| IR drop | at most 3% per rail | 0.096% at 55.4 mW | R12 |
-| spare cells | about 2% of cell area, every cell within 100 um | 181 groups, 1.97%, farthest cell 86.8 um (placed) | R12 |
-| scan | full scan, balanced chains | 9,248 scan flops: 8 chains of 1,146 or 1,147 on `clk` (shift length 1,147), 1 of 79 on `pclk`, shifted in simulation | R12 |
-| four-state reset | no control output unknown after reset | passes on the RTL and on the final netlist, with the check's flop delay of 50 ps (run on R12's netlist after the fix) | R12 |
-| DRC, LVS | clean | DRC no marker (without the density rules, as the base), LVS clean | R12 |
-| routed repair | only what routing changed | 28 nets buffered (55 in the base), 12 capture-register outputs and 14 SRAM data inputs behind hold buffers | R12 |
-| power | | 55.41 mW at the typical corner on the workload: clock network 26.80, sequential 18.09, combinational 10.35, macros 0.18 mW (base, R10: 36.13 = 18.39 + 12.58 + 5.08 + 0.08) | R12 |
+| clock network power | at most 22.8 mW (15% under R12), typical corner, the workload | 26.80 mW | 13.62 mW |
+| total power | at most 51.0 mW (8% under R12) | 55.41 mW | 38.05 mW |
+| energy per cluster | | 14.44 nJ (3,465 nJ over 240 cluster records) | 9.92 nJ (2,380 nJ) |
+| throughput | one eight-strip cluster with two refits every 40 cycles, two engines | 33.86 cycles, 2 engines | 33.86 cycles, 2 engines |
+| function | the production revision's, with two engines | bench 16 of 16 on the derivative's sources, with its own cases | bench 16 of 16; the probe also sees both engines blocked by a full queue in long stretches of `rec_ready` low (`make dual-probe`) |
+| cells | at most 108,000 | 47,003 logic cells at synthesis; 74,579 placed, 1,335,598 um2 | 46,649 logic cells with 23 more clock gates; 72,614 placed, 1,239,620 um2 |
+| core clock | 140 MHz at the slow corner, 0.21 ns uncertainty, 5% derate | setup slack +0.001 ns (sign-off); project margin +0.05 ns not met | setup slack +0.100 ns (sign-off); project margin met |
+| hold | 50 ps, slow and fast | +0.057 ns at the fast corner | +0.030 ns at the fast corner |
+| merge loop slack | at least 0.6 ns | 3.651 ns, routed | 3.013 ns, routed |
+| clock insertion | at most 2.7 ns at every corner | 2.689, 1.732, 1.195 ns (slow, typical, fast; own script) | 2.687, 1.706, 1.183 ns |
+| clock skew | at most 0.6 ns | 0.405, 0.271, 0.184 ns | 0.456, 0.292, 0.220 ns |
+| port registers | within 0.3 ns of the mean | within 0.119 ns (slow) | within 0.127 ns |
+| clock slew | at most 0.15 ns at the typical corner on every clock-tree pin | 0.152 ns on one pin of 17,491, not met | worst 0.116 ns at the typical corner (0.188 ns slow, 0.079 ns fast) |
+| clock fanout | at most 8 (the kit's Liberty) | met | one clock net with 14 loads, not met (sign-off's `electrical` check and the clock report) |
+| outline | 1.6:1, 52% starting utilization; frozen die, 3,180,000 to 3,182,000 um2 | 2256.00 x 1409.94 um, 1.6001, 0.5187 | the frozen die, 0.5173 starting utilization |
+| IR drop | at most 3% per rail | 0.096% | 0.081% |
+| spare cells | about 2% of cell area, every cell within 100 um | 181 groups, 1.97%, 86.8 um | 181 groups, 1.98%, 87.6 um (placed) |
+| scan | full scan, balanced chains | 8 of 1,146 or 1,147 on `clk`, 1 of 79 | 8 of 1,147 or 1,148 on `clk`, 1 of 79, shifted in simulation |
+| four-state reset | no control output unknown after reset | passes | passes on the final netlist |
+| DRC, LVS, layers, pins | clean, as the base | clean, as specified | DRC no marker (density rules not run), LVS clean, as specified |
+
+Power at the typical corner on the workload (sign-off, mW). The macro figure rests on the SRAM's typical view as
+the timer reads it: it multiplies the duties of each port's memory, write and read enables as if independent,
+where the wrapper drives them from one signal. Counted by access, the macros draw about 2.1 mW in R12 and
+2.1 mW in R18 (plan, Clock and register power), so the macro figures are estimates.
+
+| | clock network | sequential | combinational | macros (estimate) | total |
+| --- | --- | --- | --- | --- | --- |
+| base, release 1.0 (R15) | 18.39 | 12.58 | 5.08 | 0.08 | 36.13 |
+| derivative, release 1.1 (R12) | 26.80 | 18.09 | 10.35 | 0.18 | 55.41 |
+| derivative, R18 | 13.62 | 14.31 | 9.94 | 0.18 | 38.05 |
 
 ## Release 1.0
 
@@ -127,6 +142,22 @@ at the typical corner (0.152 ns against 0.15 ns). `signoff run --release` was no
 views are written by `make dual-handoff`, and `doc/integration.rst` (Dual-engine derivative) gives what differs
 for integration. Release 1.0 rebuilt from a clean checkout in run R10 with its figures.
 
+## Release 1.2
+
+Release 1.2 is to carry the derivative with its clock and register power cut at the cause, release 1.0
+unchanged. It is not made yet. Its candidate, run R18 at commit 43f180d, met the power targets (clock network
+13.62 mW against 22.8, total 38.05 mW against 51.0), the setup and hold margins, the insertion, skew and
+clock-slew limits, but sign-off gives
+
+    SIGNOFF FAIL heze_cfu_dual (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+in the `--record` run on its layout, on one clock net with 14 loads, which the early launch of the operand selects made. Commit 06eb1bc keeps the
+fanout limit in that step, and the next clean `make signoff-dual` is the release run. The changes are in the
+plan (Dual-engine derivative note, Clock and register power), with the breakdown of R12's power that chose them;
+record R13 has the trials at the tree, and records R14 and R18 the clean runs that did not close. Release 1.0
+rebuilt from clean checkouts beside them with R08's figures: run R15 at 1d250ca and run R17 at ef261bc, SIGNOFF
+PASS for both revisions and the layer comparison passing (record `runs/r15_release_rebuild.rst`).
+
 ## What is closed and what is open
 
 Closed: the specification and interface notes, the review table, the reference model and its cases, the full
@@ -137,17 +168,27 @@ wires, the project margins of +0.05 ns setup and +0.03 ns hold, the metal-only r
 script on the base's final database, the layer comparison, the spare map, the hand-off views and integration
 notes for both revisions, and release 1.0. For the derivative: its sources as patches, its cases and probe, its
 plan and the plan's review, the fenced placement of its engines, the split centre trunk, its flow to GDS and
-sign-off, its hand-off views and integration notes.
+sign-off, its hand-off views and integration notes. For release 1.2: the power breakdown of R12 by clock-network
+class, the plan's changes and their review (P1 to P9), the resized early trees, small balance stages ahead of the
+trees' drivers and gates, the centre groups in halves, the moved gates, the 23 new clock gates with their bench,
+mutant and equivalence runs, the copies and early launch of the operand selects, the frozen outline, and the
+stall case with its probe check.
 
 Open:
 
-- Derivative: setup slack at the slow corner is +0.001 ns at sign-off, under the project margin of +0.05 ns. The worst
-  path runs from engine 1's `op_d` through multiplier B's partial products with 0.26 ns of clock skew against
-  it, and the ECO stage's sizing rounds found nothing more to size (R12 record).
-- Derivative: one clock-tree pin at 0.152 ns at the typical corner, over 0.15 ns: the centre group buffer's
-  branch to the lower east tap, which stands at its sinks' centroid away from the group. Sign-off's `clocks`
-  check passes.
-- Derivative: routed nets over three times their Steiner length 2 (6 over twice, worst ratio 3.44, a tie net).
+- Derivative, release 1.2: not signed off. R18's layout has one clock net with 14 loads
+  (`clknet_2_3_0_clock_tap_centre_middle_east_flops_net`), over the kit's fanout limit of 8, which fails
+  sign-off's `electrical` check and the project's clock report. The early launch now keeps the limit (06eb1bc,
+  judged at the tree only: 20 of 26 registers move). That change has not run through routing and sign-off, so the
+  setup margin that R18 reached (+0.100 ns) is not yet shown with it.
+- Derivative: the ECO stage made 25 resized roots of gated trees the strongest buffer in R18 (23 in R14), since
+  their routed wires came out longer than placement estimated; those trees then arrive earlier than their
+  padding assumed (review case P4).
+- Derivative: the macros' power is the timer's reading of the SRAM's typical view, about a tenth of what the
+  accesses draw (plan, Clock and register power).
+- Derivative: the stall check of the probe needs three of the qualifying stretches of `dual_stall` and may fail on
+  a timing change with back-pressure still working; sign-off's bench plays no case with `rec_ready` low for long,
+  since the bench allows 12 runs (testbench notes).
 
 - The routed repair still buffers 55 nets, none of them over a limit before it: capture-register outputs (0.23
   to 0.36 pF of channel wire from an `sg13g2_sdfrbpq_1`) and SRAM inputs at 75 to 80% of the slew limit, which
@@ -175,8 +216,9 @@ patched RTL (`make eco-function`); the flow through placement with its checks (p
 floorplan and scan targets, timing), the checks that must fail on bad inputs, the early sign-off run on the
 placed database, the four-state reset simulation and the scan shift simulation; and the derivative's design and
 bench checks (`make dual-function`), its probe and the probe's bad input (`make dual-probe dual-probe-bad`) and
-its early run on its synthesized netlist (`make dual-early`). It took 12 minutes (699 s) from a clean checkout with an empty HOME at commit 4c7bcb0, alone on the machine, and
-16 minutes (968 s) at commit 6acfe8d beside the sign-off of run R12.
+its early run on its synthesized netlist (`make dual-early`). It took 12 minutes (697 s) from a clean checkout with an empty HOME at commit 1d250ca
+beside two flow runs, and 15 minutes (917 s) at commit 43f180d beside runs R17 and R18. The probe's new stall run
+adds about 40 s to the derivative's part.
 
 The flow stages are also targets of their own: `make synth`, `make floorplan`, `make place`, then `make backend`
 (clock tree, global and detailed route, the ECO stage on the routed database, GDS, copied to
@@ -190,7 +232,10 @@ The derivative has targets of its own: `make dual-source` (its patched sources u
 `make dual-function`, `make dual-probe`, `make dual-synth`, `make dual-place`, `make dual-backend`,
 `make dual-handoff` (its views under `build/heze_cfu_dual/views`), `make dual-pictures`, and
 `make signoff-dual`, which builds it from a clean checkout to GDS in `build/dual/flow`, runs the project's own
-checks on it and its sign-off. `make dual-run TARGET=...` runs any base target on the derivative's folders.
+checks on it and its sign-off. `make dual-run TARGET=...` runs any base target on the derivative's folders, for
+example `make dual-run TARGET=power-estimate POWER_STAGE=4_cts`, the flow's power estimate of a stage with the
+workload's activity from a sign-off run and its breakdown by clock-network class (`POWER_INSTANCES` takes
+sign-off's own figures instead).
 
 | folder | contents |
 | --- | --- |
