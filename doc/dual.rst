@@ -472,6 +472,10 @@ of on padded taps would save some of the balance buffers left after step 2 (abou
 trunk. Power recovery by sizing down on paths with slack acts on the 10.35 mW of combinational cells and would
 eat into the setup margin, which this release must also close.
 
+Run R18 measured the outcome at sign-off on the same workload: the clock network 13.62 mW, sequential cells
+14.31 mW, combinational 9.94 mW, macros 0.18 mW, 38.05 mW in all (9.92 nJ per cluster record against 14.44). The
+leaves and inner trees took 8.8 mW (R12: 20.7 mW), the balance stages 1.4 mW (2.15 mW).
+
 The flow's estimate at the tree (placement parasitics, the same workload's activity) tracks sign-off's figure
 on R12: 26.87 mW of clock network against 26.80, 18.07 against 18.09 of sequential, 10.13 against 10.35 of
 combinational (the hold buffers and routed repairs come later), 55.25 against 55.41 mW in all.
