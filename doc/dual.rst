@@ -491,8 +491,10 @@ clock pin to the first gate). Both get copies of their own (``DUPLICATE_REGISTER
 copy is placed by its share of the rows. On the routed layout of run R14 the worst path still ran from ``op_nb`` to multiplier B's
 partial products, with 0.36 ns of clock skew against it at the slow corner (the launch on the late side of a
 free tap's tree, the capture on a gated tree). The operand selects have 2.9 to 5.7 ns to spare on their own
-inputs, so ``op_nb``, ``op_na_low``, ``op_na_high`` and ``a_negate`` with their copies are clocked one level up their
-tree, from the input net of their leaf buffer (``CLOCK_EARLY_REGISTERS``), about 0.25 ns earlier.
+inputs, so ``op_nb``, ``op_na_low``, ``op_na_high`` and ``a_negate`` with their copies, and engine 1's ``op_d``
+(+0.77 ns on its input, against +0.18 ns for engine 0's), are clocked one level up their tree, from the input net of
+their leaf buffer (``CLOCK_EARLY_REGISTERS``), about 0.25 ns earlier. A parent buffer takes them only while it
+has fewer than 8 loads, the kit's fanout limit (run R18 put 14 on one).
 
 A clock gate's enable is checked at the gate's clock pin, which arrives a gated tree's depth (about 1.1 ns)
 before the registers that compute the enable. Where a gate drives only one tree, the hook puts that tree's
