@@ -9,8 +9,8 @@ release 1.0 still builds from main with its figures, ``make signoff NUM_CORES=4`
 empty build folder beside the derivative's runs:
 
 * R15 at commit 1d250ca (2 h 46 min), beside the derivative's run R14.
-* R17 at commit ef261bc, beside the derivative's run R18: SIGNOFF PASS heze_cfu (29 passed) with the same figures. Its
-  respin sign-off and layer comparison had not ended when this record was written.
+* R17 at commit ef261bc (3 h 13 min), beside the derivative's run R18: SIGNOFF PASS heze_cfu (29 passed) and
+  heze_cfu_eco (30 passed), the layer comparison and the spare map passing, with the same figures as R15.
 
 The commits after 1d250ca up to 43f180d, the commit of the derivative's release candidate, change the derivative's settings, the
 tree hook's early launch (which runs only with ``CLOCK_EARLY_REGISTERS`` set), the power scripts, which ``make

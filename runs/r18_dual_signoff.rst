@@ -38,6 +38,10 @@ has 3.013 ns.
 What failed
 -----------
 
+The run took 2 h 36 min. Its own sign-off ended ``SIGNOFF FAIL heze_cfu_dual (not signed off): 28 passed; failed:
+electrical``, and the ``--record`` run on the same layout, which ran beside it, ``27 passed; failed: electrical``
+with its record written.
+
 Sign-off's ``electrical`` check and the project's clock report fail on one clock net, at every corner and in
 both modes::
 
