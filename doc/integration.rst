@@ -210,8 +210,8 @@ Resets
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain (Heze-CFU interface, section Resets). Each is
 asserted asynchronously and released through a two-flop synchronizer in its own domain. Each must be held low
-for at least 4 ``pclk`` cycles (100 ns) with both clocks running. ``test_mode`` bypasses the synchronizers, so in
-test the resets come straight from the pins.
+for at least 4 ``pclk`` cycles (100 ns at 40 MHz) with both clocks running. ``test_mode`` bypasses the
+synchronizers, so in test the resets come straight from the pins.
 
 Power and IR drop
 -----------------

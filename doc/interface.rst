@@ -193,14 +193,16 @@ There are four window slots. A slot is open, closed and waiting to be scanned, o
   and counts in ``LATE_HITS``. The stream is never held for slot state.
 * Closed windows are scanned in the order of their closes.
 * While the core is in reset, ``trig_busy`` reads 1111 and closes are ignored without being counted.
-  ``trig_busy`` falls to 0000 in the first cycle after the core's internal reset ends.
+  ``trig_busy`` falls to 0000 in the first cycle after the core's internal reset ends. In the cycle after the
+  internal reset has ended and before ``trig_busy`` falls, a close is refused and counts in ``REFUSED_CLOSES``.
 
 Records
 -------
 
 The block sends 64-bit records on ``rec_valid``, ``rec_data`` and ``rec_ready``. A record moves in a cycle in
 which ``rec_valid`` and ``rec_ready`` are both 1. Once raised, ``rec_valid`` stays 1 and ``rec_data`` stays
-unchanged until the record moves. ``rec_valid`` is 0 in core reset.
+unchanged until the record moves. With a random ``rec_ready`` some cycles with ``rec_ready`` 1 pass without a
+record while records are queued. ``rec_valid`` is 0 in core reset.
 
 Each closed window gives its cluster records, then one trailer, also when it has no cluster. Windows come out in
 the order of their closes, and the clusters of a window in the strip order of their first strips.
@@ -257,8 +259,9 @@ APB port
 The port follows APB3 with wait states. An access has a setup cycle (``apb_sel`` = 1, ``apb_enable`` = 0) and
 access cycles (``apb_sel`` = 1, ``apb_enable`` = 1) until ``apb_ready`` = 1. ``apb_rdata`` is valid with
 ``apb_ready`` on a read. ``apb_slverr`` is 1 with ``apb_ready`` only for an access refused because the core is in
-reset. Every access crosses to the core clock and back, so it takes several cycles of both clocks. Address bits
-[1:0] are ignored.
+reset. Every access crosses to the core clock and back, so it takes several cycles of both clocks. The ``clk``
+period must be shorter than three ``pclk`` periods. ``pclk`` may stop between transfers, but runs during every
+reset. Address bits [1:0] are ignored.
 
 Registers
 ---------
@@ -341,7 +344,8 @@ Resets
 
 ``rst_n`` resets the core clock domain and ``presetn`` the APB domain. Each is asserted asynchronously and released
 through a two-flop synchronizer in its own domain, which ``test_mode`` bypasses. Both clocks run during a reset.
-Each reset is held low for at least 4 ``pclk`` cycles (100 ns), which covers the synchronizers of both domains.
+Each reset is held low for at least 4 ``pclk`` cycles (100 ns at 40 MHz), which covers the synchronizers of both
+domains.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +361,8 @@ Each reset is held low for at least 4 ``pclk`` cycles (100 ns), which covers the
      - The APB slave returns to idle and does not answer (``apb_ready`` 0) until its reset ends. The core goes on
        working. An access cut by the reset is either done whole in the core or not at all.
    * - both
-     - Both of the above. After both have ended, the block is as after power-up.
+     - Both of the above. After both have ended, the block is as after power-up. A transfer kept through both
+       resets counts as an access that starts when ``presetn`` rises.
 
 The APB side sees the core's reset state, and the core sees the APB side's, only through a two-flop synchronizer in
 its own clock domain, for assertion and release alike.
@@ -397,4 +402,4 @@ Where requests meet
    * - record queue full
      - the fit engines and the scanner wait; no hit, close or record is lost, and the hit streams stay ready
    * - counter increment and clear in one cycle
-     - the clear wins
+     - the counter restarts at that cycle's count

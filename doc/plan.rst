@@ -334,26 +334,28 @@ Record queue
 ------------
 
 The queue holds 256 records in two macros (low and high word) and drives ``rec_valid`` and ``rec_data`` from an
-output register, with a skid register beside it so that a stall of ``rec_ready`` costs no throughput. It never
-reads the entry that it writes in the same cycle: an empty queue forwards the record around the macros. When it
-is full, the assembler waits, then the engines, the dispatcher and the scanner. The hit streams never wait.
+output register, with a skid register beside it so that a drain after a stall runs at one record per cycle. It
+never reads the entry that it writes in the same cycle: an empty queue forwards the record around the macros.
+When it is full, the assembler waits, then the engines, the dispatcher and the scanner. The hit streams never
+wait.
 
 Control and crossing
 --------------------
 
 The APB slave runs on ``pclk`` and the registers on ``clk``. An access crosses by a four-phase request and
 acknowledge, each through a two-flop synchronizer. The address, write data and read data sit in hold registers
-without reset, which are loaded one edge before the request or acknowledge rises and stay stable until the other
-side has finished with them. Each side sees the other side's reset state only through a two-flop synchronizer of
-its own. The core acts on a request only once it has seen the request low after its own reset, and never while it
-sees the APB side in reset. The APB side starts a request only when it sees the core out of reset and the
-acknowledge low, and ends an access with ``apb_slverr`` when it sees the core in reset. The control notes give
-the recovery cycle by cycle.
+without reset, which stay stable until the other side has finished with them. The APB side's hold registers load on
+the ``pclk`` edge at which ``req`` rises, and the core first reads them three ``clk`` edges after its
+synchronizer's first stage takes ``req``. ``read_hold`` loads one ``clk`` edge before ``ack`` rises. Each side sees
+the other side's reset state only through a two-flop synchronizer of its own. The core acts on a request only once
+it has seen the request low after its own reset, and never while it sees the APB side in reset. The APB side starts
+a request only when it sees the core out of reset and the acknowledge low, and ends an access with ``apb_slverr``
+when it sees the core in reset. The control notes give the recovery cycle by cycle.
 
-A core reset of 4 ``pclk`` cycles (100 ns) is enough: in the worst case the APB side raises its request at the
-fourth ``pclk`` edge after ``rst_n`` falls and drops it at the fifth, and the core takes its first request sample
-at least two core cycles after ``rst_n`` rises. The margin is about 14 ns. The APB reset has no lower bound of its
-own, and 100 ns is used for both.
+A core reset of 4 ``pclk`` cycles (100 ns at 40 MHz) is enough: in the worst case the APB side raises its request at
+the fourth ``pclk`` edge after ``rst_n`` falls and drops it at the fifth, and the core takes its first request
+sample at least two core cycles after ``rst_n`` rises. The margin is about 14 ns. The APB reset has no lower bound
+of its own, and 100 ns is used for both.
 
 Clocks and modes
 ----------------

@@ -91,12 +91,12 @@
  A settings write takes effect for every window whose scan starts after the write has completed on the APB port.
  A window's settings are sampled when its scan starts and stay with all of its clusters, so a write never reaches
  a window whose scan has started.
-@@ -398,3 +404,5 @@
+@@ -403,3 +409,5 @@
       - the fit engines and the scanner wait; no hit, close or record is lost, and the hit streams stay ready
     * - counter increment and clear in one cycle
-      - the clear wins
+      - the counter restarts at that cycle's count
 +   * - exhausted fit counted in the cycle of a clear
-+     - the counter restarts at that cycle's count and ``FIT_STATUS[3]`` reads 1
++     - ``FIT_STATUS[3]`` reads 1
 --- a/doc/model.rst
 +++ b/doc/model.rst
 @@ -25,7 +25,8 @@

@@ -73,7 +73,7 @@ reason = "each domain's reset state reaches the other domain only through a two-
 scheme = "qualified"
 from = ["u_apb.access_wdata", "u_apb.access_write", "u_apb.address_word"]
 gated_by = ["u_registers.u_req_sync.data_out"]
-reason = "APB hold registers, loaded a pclk edge before the request rises and held until the acknowledge is seen; the core reads them only after its synchronized request"
+reason = "APB hold registers, loaded on the pclk edge at which the request rises and held until the acknowledge is seen; the core first reads them three clk edges after its synchronizer's first stage takes the request"
 
 [[crossing]]
 scheme = "qualified"

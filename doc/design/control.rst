@@ -207,8 +207,10 @@ used. A transfer runs as follows, with E1 the pclk edge that ends the setup cycl
 
 At 140 MHz and 40 MHz a transfer from idle has 5 wait states (6 when a synchronizer sample resolves
 late). Back-to-back transfers take 8 pclk cycles each, because the next one waits for ``ack`` to be
-seen low. Nothing in the handshake depends on the ratio of the clocks, and the testbench ran it with
-pclk from 3.3 ns to 61.3 ns and clk from 2.9 ns to 13.1 ns.
+seen low. The ratio of the clocks is limited because after a core reset the first access can raise
+``req`` three pclk periods after the first pclk edge that follows the rise of ``rst_n_sync``, and
+``armed`` is set only if the first real sample of ``req``, one clk period after that rise, finds it
+low.
 
 Crossing
 --------
@@ -278,8 +280,8 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through ``cfu_reset_sync`` (two
-edges of the own clock). Each must be low for at least 4 pclk cycles (100 ns) with both clocks
-running.
+edges of the own clock). Each must be low for at least 4 pclk cycles (100 ns at 40 MHz) with both
+clocks running.
 
 Core reset alone:
 
