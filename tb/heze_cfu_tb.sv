@@ -1454,6 +1454,42 @@ module heze_cfu_tb;
       report_error($sformatf("one-strip clusters came %0.2f cycles apart, the dividers allow %0.2f", interval, allowed));
   endtask
 
+  // Three windows of 22 clusters of 16 strips, one empty strip apart, sent one after another and fitted without
+  // rejection. An engine takes 2n + 14 cycles for such a cluster and one more before its first beat, and the scanner
+  // reads 17 strips for it, so the records must come 47 / engines cycles apart, but never closer than 17.
+  task automatic check_long_cluster_pace();
+    int count;
+    int first;
+    real interval;
+    real allowed;
+    write_register(ADDR_FIT_CFG, 32'h0040_0000);
+    write_register(ADDR_CUT_CFG, 32'h0000_FFFF);
+    cluster_cycles.delete();
+    /*verilator unroll_disable*/
+    for (int window = 0; window < 3; window++) begin
+      /*verilator unroll_disable*/
+      for (int strip = 0; strip < 22 * 17; strip++)
+        if (strip % 17 != 16)
+          queue_hit(strip, window, 200, 1000 + 10 * (strip % 17));
+      present_close(window);
+    end
+    wait_records();
+    count = cluster_cycles.size();
+    first = count / 4;
+    interval = real'(cluster_cycles[count - 1] - cluster_cycles[first]) / real'(count - 1 - first);
+    allowed = 47.0 / real'(fit_engines);
+    if (allowed < 17.0)
+      allowed = 17.0;
+    $display("%0d clusters of 16 strips, %0.2f cycles apart", count, interval);
+    if (count != 3 * 22)
+      report_error($sformatf("%0d cluster records from three windows of 22 clusters of 16 strips", count));
+    else if (interval > allowed + 0.1)
+      report_error($sformatf("clusters of 16 strips came %0.2f cycles apart, %0d engines allow %0.2f", interval,
+                             fit_engines, allowed));
+    write_register(ADDR_FIT_CFG, fit_cfg_of(RESET_SETTINGS));
+    write_register(ADDR_CUT_CFG, cut_cfg_of(RESET_SETTINGS));
+  endtask
+
   // SLOT RULES
   task automatic run_slots();
     longint late_before;
@@ -1595,6 +1631,7 @@ module heze_cfu_tb;
     present_close(1);
     wait_records();
     check_single_strip_pace();
+    check_long_cluster_pace();
     write_register(ADDR_CLUSTER_CFG, 32'h0001_0010);
     check_counters();
 
