@@ -247,7 +247,7 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 .PHONY: test test-function test-flow test-dual cases-check function
 
 # Three independent parts run side by side: the function checks of both revisions, the base flow through
-# placement with the checks on its netlist, and the derivative's function checks, probe and early run.
+# placement with the checks on its netlist, and the derivative's function checks, probe, pace and early run.
 # The patched copies are made first, since parts of more than one run read them.
 test: cases-check
 	$(MAKE) --no-print-directory -f $(ROOT)/Makefile eco-source dual-source
@@ -268,6 +268,7 @@ test-flow:
 test-dual:
 	$(TEST_PART) dual-function
 	$(TEST_PART) dual-probe dual-probe-bad
+	$(TEST_PART) dual-pace dual-pace-bad
 	$(TEST_PART) dual-early
 
 cases-check:

@@ -19,14 +19,17 @@ applies the respin's patches of ``eco/`` and then the patches of ``dual/``:
    * - patch
      - change
    * - ``dual/rtl.patch``
-     - ``FIT_ENGINES`` of ``heze_cfu`` defaults to 2, so sign-off runs the copy with no parameter override
+     - ``FIT_ENGINES`` of ``heze_cfu`` defaults to 2, so sign-off runs the copy with no parameter override; the
+       dispatcher's strip buffer is as deep as the engine count needs; 23 more clock gates (Clock and register
+       power, below)
    * - ``dual/bench.patch``
      - the design file names the copy, and its runs play the derivative's cases
    * - ``dual/model.patch``, ``dual/cases.patch``
      - the generator's cases for two engines (``dual_order``, ``dual_drain``, ``dual_stall``) and the files it
        writes
    * - ``dual/doc.patch``
-     - the testbench and model notes of the copy list those cases and the probe
+     - the testbench and model notes of the copy list those cases and the probe, and its cluster notes and plan
+       derive the strip buffer's depth
 
 The bench is the respin's. The engine count reaches the bench through the ID register, and the bench scales its
 pace checks by it. The sign-off configuration is ``signoff/heze_cfu_dual.toml``, which includes the
@@ -37,6 +40,39 @@ base's clocks, modes and port budgets, and the goals ``bench_cluster_interval`` 
 With two engines the dispatcher hands each kept cluster to the first engine that can load it, and the record
 assembler takes results in dispatch order, so a short cluster that one engine finishes early waits for the long
 cluster dispatched before it on the other engine. The record order stays the cluster order of the window.
+
+The dispatcher's strip buffer holds 24 entries with one engine, the frozen depth, 40 with two and 48 with three,
+so that the next cluster and its centroid are in place when an engine becomes free. The copy's cluster notes
+(section Strip buffer depth) derive these figures. The slot run of
+the bench holds three windows of 16-strip clusters to 47 / ``ID[3:0]`` cycles, and ``make dual-pace`` builds the
+copy with one, two and three engines and measures every cluster size from 1 to 16 strips, without rejection and
+with two refits. On the patched copy every interval meets its bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - one engine
+     - two engines
+     - three engines
+   * - 8 strips, no rejection
+     - 31.00
+     - 15.50
+     - 10.33
+   * - 16 strips, no rejection
+     - 47.00
+     - 23.50
+     - 17.03 (load bus, 17)
+   * - 8 strips, two refits
+     - 68.00
+     - 34.00
+     - 22.67
+   * - 16 strips, two refits
+     - 100.00
+     - 50.00
+     - 33.33
+
+The frozen depth of 24 entries misses with 16-strip clusters at two and three engines (``make dual-pace-bad``).
 
 Size and outline
 ----------------

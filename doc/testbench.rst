@@ -144,10 +144,13 @@ domains between them, and without it a case run plays the case of its own name, 
        with the close of its slot, hits and closes for a busy slot, two and three hits on one strip, an empty
        window, gap 2, gap 1 and gap 3 clusters, seed equal to the charge, final residuals of exactly 2048 and 4096
        times 16 height units (each cluster twice, so that both engines fit one), a window with all 384 strips, a
-       window of 192 one-strip clusters, hits and closes during a core reset
+       window of 192 one-strip clusters, three windows of 22 clusters of 16 strips without rejection sent one
+       after another, hits and closes during a core reset
      - records, the number of late hits and refused closes each case was built to give, counters, reset values
        after the reset, a window closed after the reset is empty with sequence 0, the one-strip window's cluster
-       records at most 15 / ``ID[3:0]`` cycles apart once the pipeline is full (plan, section Fit engine schedule)
+       records at most 15 / ``ID[3:0]`` cycles apart once the pipeline is full, and those of the 16-strip windows
+       at most 47 / ``ID[3:0]`` cycles apart, but never required closer than 17 (plan, section Fit engine
+       schedule)
      - R1, R2, R6, S3
    * - ``+test=registers``
      - every register

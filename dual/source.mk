@@ -22,3 +22,16 @@ dual-probe: dual-source
 # The same runs on the respin's one-engine RTL, which must fail
 dual-probe-bad: dual-source eco-source
 	$(DUAL_PROBE) --rtl $(ROOT)/build/eco/src/design.json --work $(ROOT)/build/dual/probe_bad --expect-fail
+
+# Sustained cluster interval with one, two and three engines, for every cluster size with and without refits
+DUAL_PACE = python3 $(ROOT)/tests/dispatch_pace/run.py -j $(NUM_CORES)
+
+.PHONY: dual-pace dual-pace-bad
+
+dual-pace: dual-source
+	$(DUAL_PACE) --work $(ROOT)/build/dual/pace
+
+# The respin's dispatcher, with its strip buffer of 24 entries at every engine count, must miss with long clusters
+dual-pace-bad: dual-source eco-source
+	$(DUAL_PACE) --rtl $(ROOT)/build/eco/src/design.json --engines 2,3 --sizes 8,16 --work $(ROOT)/build/dual/pace_bad \
+	  --expect-fail

@@ -1455,8 +1455,8 @@ module heze_cfu_tb;
   endtask
 
   // Three windows of 22 clusters of 16 strips, one empty strip apart, sent one after another and fitted without
-  // rejection. An engine takes 2n + 14 cycles for such a cluster and one more before its first beat, and the scanner
-  // reads 17 strips for it, so the records must come 47 / engines cycles apart, but never closer than 17.
+  // rejection. An engine takes 2n + 14 cycles for such a cluster and one more before its first beat, and the load bus
+  // takes 16 beats and one idle cycle, so the records must come 47 / engines cycles apart, but never closer than 17.
   task automatic check_long_cluster_pace();
     int count;
     int first;

@@ -202,9 +202,17 @@ utl::info FLW 9195 "[llength $fillers] fill cells stand in for [llength $blockag
 # flow's own call then only keeps the result and the placer's buffers (GPL_TIMING_DRIVEN = 0 and
 # GLOBAL_PLACEMENT_ARGS = -skip_nesterov_place).
 remove_buffers
+
+# The placer's rebuffering of the scan enable's fanout tree (about 9,800 loads) stops with RSZ-2008 on the
+# tree's root. scan_en is 0 in the functional mode, so it stays constant and untouched during this placement,
+# and the resize stage's repair buffers it.
+set_dont_touch [get_nets scan_en]
+set_case_analysis 0 [get_ports scan_en]
 global_placement -density [place_density_with_lb_addon] -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -routability_driven -timing_driven \
   -force_center_initial_place -min_phi_coef $::env(MIN_PLACE_STEP_COEF) -max_phi_coef $::env(MAX_PLACE_STEP_COEF)
+unset_case_analysis [get_ports scan_en]
+unset_dont_touch [get_nets scan_en]
 
 foreach inst $fillers {
   odb::dbInst_destroy $inst
