@@ -32,9 +32,12 @@ export GLOBAL_PLACEMENT_ARGS = -skip_initial_place -skip_nesterov_place
 # through a tree of buffers to its multiplexers: a2_use_na to the residual and solve registers, op_d and
 # a_negate to multiplier A. The operand selects op_nb and op_na_high start the worst paths after the tree
 # of release 1.2's trials, through four buffers over 450 um to the partial products of multiplier B.
+# The dispatcher's read pointer selects the head of its 40-entry strip buffer: at run R19's placement
+# strip_read[0] reached 521 loads through seven levels of small buffers (3.2 ns) and started the worst path,
+# -0.197 ns to window_read.
 export DUPLICATE_REGISTERS = g_engine*.u_engine.a2_accumulate g_engine*.u_engine.a2_use_na g_engine*.u_engine.op_d \
   g_engine*.u_engine.op_nb g_engine*.u_engine.op_na_high \
-  g_engine*.u_engine.a_negate u_dispatcher.order_read[0]
+  g_engine*.u_engine.a_negate u_dispatcher.order_read[0] u_dispatcher.strip_read[*]
 
 # Spare groups 122 um apart on each grid row instead of 140, for about 2% of the derivative's denser cells
 # (the plan derives it).

@@ -215,8 +215,9 @@ signoff's lock, design, bench, coverage and mutants checks and the design and be
 patched RTL (`make eco-function`); the flow through placement with its checks (placement legality, constraints,
 floorplan and scan targets, timing), the checks that must fail on bad inputs, the early sign-off run on the
 placed database, the four-state reset simulation and the scan shift simulation; and the derivative's design and
-bench checks (`make dual-function`), its probe and the probe's bad input (`make dual-probe dual-probe-bad`) and
-its early run on its synthesized netlist (`make dual-early`). It took 12 minutes (697 s) from a clean checkout with an empty HOME at commit 1d250ca
+bench checks (`make dual-function`), its probe and the probe's bad input (`make dual-probe dual-probe-bad`), its
+pace check for one to three engines and its bad input (`make dual-pace dual-pace-bad`) and its early run on its
+synthesized netlist (`make dual-early`). It took 12 minutes (697 s) from a clean checkout with an empty HOME at commit 1d250ca
 beside two flow runs, and 15 minutes (917 s) at commit 43f180d beside runs R17 and R18. The probe's new stall run
 adds about 40 s to the derivative's part.
 
@@ -229,7 +230,7 @@ clean checkout, the project's own scripts on both layouts, both sign-offs, `make
 `make spare-map`. `make signoff-from-eco` does the same from the base's routed database.
 
 The derivative has targets of its own: `make dual-source` (its patched sources under `build/dual/src`),
-`make dual-function`, `make dual-probe`, `make dual-synth`, `make dual-place`, `make dual-backend`,
+`make dual-function`, `make dual-probe`, `make dual-pace`, `make dual-synth`, `make dual-place`, `make dual-backend`,
 `make dual-handoff` (its views under `build/heze_cfu_dual/views`), `make dual-pictures`, and
 `make signoff-dual`, which builds it from a clean checkout to GDS in `build/dual/flow`, runs the project's own
 checks on it and its sign-off. `make dual-run TARGET=...` runs any base target on the derivative's folders, for
@@ -244,7 +245,7 @@ sign-off's own figures instead).
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `eco/` | the respin's changes as patches, their make fragment, and the gate-level patch of spare cells |
 | `dual/` | the derivative's changes as patches (engine count, bench runs, model and cases, notes) and its make fragments |
-| `tests/` | own checks (reset, scan shift, floorplan and layer-comparison failures, hand-off SDC) and their inputs |
+| `tests/` | own checks (reset, scan shift, floorplan and layer-comparison failures, hand-off SDC, the derivative's probe and pace) and their inputs |
 | `constraints/` | SDC for the `func` and `shift` modes and the flow |
 | `flow/` | flow settings, hook scripts and the respin's ECO stage |
 | `signoff/` | sign-off configurations of both revisions and the specification's limits |
