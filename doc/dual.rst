@@ -222,7 +222,13 @@ comes to 746 um for engine 1 (x 1254 to 2001 um) and 750 um for engine 0 (x 260 
 removed after the global placement, so that the repairs and the legalizer place buffers freely. The placer counts
 every soft blockage into each fence's fixed area (GPL-0301), so fixed fill cells stand in for the keep-outs
 during that placement. Three more control registers of each engine get copies, as ``a2_accumulate`` does in the
-base (``a2_use_na``, ``op_d``, ``a_negate``), since they started the worst paths of trial D-P5.
+base (``a2_use_na``, ``op_d``, ``a_negate``), since they started the worst paths of trial D-P5. So do the bits of
+the dispatcher's ``strip_read``, which select the head of the 40-entry strip buffer (521 loads on bit 0 in run
+R19).
+
+``scan_en`` is held at 0 and ``dont_touch`` during the fenced placement and released after it. The placer's
+timing-driven rebuffering stopped with RSZ-2008 on the root of its fanout tree of 9,773 loads, and in the
+functional mode ``scan_en`` is constant anyway. The resize stage's repair then buffers it.
 
 An engine talks to the rest of the block over few nets, and every crossing ends in a register within one cycle:
 
@@ -508,9 +514,10 @@ of on padded taps would save some of the balance buffers left after step 2 (abou
 trunk. Power recovery by sizing down on paths with slack acts on the 10.35 mW of combinational cells and would
 eat into the setup margin, which this release must also close.
 
-Run R18 measured the outcome at sign-off on the same workload: the clock network 13.62 mW, sequential cells
-14.31 mW, combinational 9.94 mW, macros 0.18 mW, 38.05 mW in all (9.92 nJ per cluster record against 14.44). The
-leaves and inner trees took 8.8 mW (R12: 20.7 mW), the balance stages 1.4 mW (2.15 mW).
+Run R21, release 1.2's run with the dispatcher's deeper strip buffer, measured the outcome at sign-off on the
+same workload: the clock network 13.96 mW, sequential cells 14.83 mW, combinational 10.10 mW, macros 0.18 mW,
+39.07 mW in all (10.18 nJ per cluster record against 14.44). The leaves and inner trees took 9.5 mW (R12: 20.7
+mW), the balance stages 1.15 mW (2.15 mW).
 
 The flow's estimate at the tree (placement parasitics, the same workload's activity) tracks sign-off's figure
 on R12: 26.87 mW of clock network against 26.80, 18.07 against 18.09 of sequential, 10.13 against 10.35 of

@@ -348,8 +348,8 @@ Dual-engine derivative
 refits every 40 cycles (Dual-engine derivative note). Its function is the production revision's: the respin's
 gap rule and ``FIT_STATUS[3]`` are in its netlist from the start, and ``ID`` reports two engines. Its top module
 is also named ``heze_cfu``, with the same ports, so its views replace the block's rather than stand beside
-them. Its figures come from run R12 (record ``runs/r12_dual_signoff.rst``), and the base's in the table below from run
-R10, which rebuilt release 1.0 with R08's figures.
+them. The table below gives release 1.1's figures from run R12 (record ``runs/r12_dual_signoff.rst``) and the
+base's from run R10, which rebuilt release 1.0 with R08's figures. What release 1.2 changes follows the table.
 
 ``make dual-handoff`` writes its views into ``build/heze_cfu_dual/views``, with the same file names as the base's,
 and checks its SDC in the same way. ``make signoff-dual`` builds it from a clean checkout and writes them too.
@@ -408,15 +408,17 @@ The derivative differs from the base in the following, and in nothing else that 
      - passes
      - passes
 
-The derivative's release 1.2 is not signed off yet, so its views stay release 1.1's. Its candidate layout (run
-R18, record ``runs/r18_dual_signoff.rst``) keeps the ports, pins, die and function, and changes what integration
-sees as follows. The ``clk`` pin drives the same first trunk buffer (``sg13g2_buf_16``). Insertion is 2.687,
-1.706 and 1.183 ns at the slow, typical and fast corners (release 1.1: 2.689, 1.732 and 1.195 ns), skew 0.456,
-0.292 and 0.220 ns. Power on the workload at the typical corner is 38.05 mW (clock network 13.62,
-sequential 14.31, combinational 9.94, macros 0.18) against 55.41 mW. The macro figure is the timer's reading
-of the SRAM's typical view, and counted by access the macros draw about 2.1 mW, so a chip budget should
-carry about 40.0 mW for the block. 23 more clock gates have ``scan_en`` as their test enable, as the
-others, so shift mode and the chains keep their form (8 chains of 1,147 or 1,148 on ``clk``, 79 on ``pclk``).
+Release 1.2 of the derivative (run R21, record ``runs/r21_dual_release.rst``) keeps the ports, pins, die and
+function, and its views replace release 1.1's. It changes what integration sees as follows. The ``clk`` pin drives
+the same first trunk buffer (``sg13g2_buf_16``). Insertion is 2.585, 1.654 and 1.145 ns at the slow, typical and
+fast corners (release 1.1: 2.689, 1.732 and 1.195 ns), skew 0.437, 0.293 and 0.220 ns, and setup and hold slack
+at sign-off are +0.075 ns (slow) and +0.056 ns (fast). Power on the workload at the typical corner is 39.07 mW
+(clock network 13.96, sequential 14.83, combinational 10.10, macros 0.18) against 55.41 mW. The macro figure is
+the timer's reading of the SRAM's typical view, and counted by access the macros draw about 2.1 mW, so a chip
+budget should carry about 41.0 mW for the block. 23 more clock gates have ``scan_en`` as their test enable, as
+the others, so shift mode keeps its form. The dispatcher's strip buffer holds 40 entries, which lengthens the
+chains to 8 of 1,215 or 1,216 flops on ``clk`` (9,804 scan flops in all), with 79 on ``pclk``. Clusters of 16
+strips then sustain one every 23.5 cycles, and the bench workload's interval stays 33.86 cycles.
 
 Pins keep their edges, order and layers. Their positions follow the larger die:
 

@@ -17,19 +17,19 @@ heze_cfu,timed_endpoints,32454
 heze_cfu,wire_length_um,2.81742e+06
 heze_cfu_dual,bench_cluster_interval,33.86
 heze_cfu_dual,bench_fit_engines,2
-heze_cfu_dual,cell_area_um2,1.3356e+06
+heze_cfu_dual,cell_area_um2,1.2989e+06
 heze_cfu_dual,core_area_um2,3.10169e+06
 heze_cfu_dual,die_area_um2,3.18082e+06
-heze_cfu_dual,excepted_endpoints,488
+heze_cfu_dual,excepted_endpoints,504
 heze_cfu_dual,exceptions,18
-heze_cfu_dual,hold_slack_ns,0.056904
+heze_cfu_dual,hold_slack_ns,0.055902
 heze_cfu_dual,max_delays_ns,57.142
 heze_cfu_dual,period_ns,7.142
-heze_cfu_dual,power_mw,55.4144
-heze_cfu_dual,setup_slack_ns,0.001272
-heze_cfu_dual,synth_cells,49536
-heze_cfu_dual,timed_endpoints,40347
-heze_cfu_dual,wire_length_um,4.41906e+06
+heze_cfu_dual,power_mw,39.07
+heze_cfu_dual,setup_slack_ns,0.074968
+heze_cfu_dual,synth_cells,50330
+heze_cfu_dual,timed_endpoints,42708
+heze_cfu_dual,wire_length_um,4.01877e+06
 heze_cfu_eco,bench_cluster_interval,68
 heze_cfu_eco,bench_fit_engines,1
 heze_cfu_eco,cell_area_um2,966389
