@@ -323,7 +323,8 @@ placement (record R13), before the first placement of the changed design.
        their routed wires came out longer than placement estimated. No fix in this release: those trees arrive
        earlier than their padding assumed, which the clock report and sign-off's timing measure. The weakness is
        listed.
-     - the ECO log's count of such buffers (FLW-9202): 23 in run R14, 25 in run R18, and their clock reports
+     - the ECO log's count of such buffers (FLW-9202): 23 in run R14, 25 in run R18, 1 in run R21, and their clock
+       reports
    * - P5
      - The banks' and the queue's read words load on every cycle, so a gate on them needs a new enable (the read
        of the cycle before), which the plan did not describe.

@@ -314,3 +314,30 @@ is standard cells without macros. A dash means the run did not reach that figure
      - 0
      - 0
      - 1,239,620 (with tree and repair)
+   * - derivative at 555b08d, the 40-entry strip buffer, stopped in the ECO stage
+     - R19
+     - ECO stage
+     - +0.091 (ECO repair round)
+     - 0
+     - +0.029 (fast)
+     - 0
+     - 0
+     - -
+   * - release 1.0 at 555b08d, the base signed off, the respin not finished at this record
+     - R20
+     - GDS, sign-off
+     - +0.111 (sign-off, base)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 966,390 (with tree and repair)
+   * - derivative at 045b166, release 1.2
+     - R21
+     - GDS, sign-off
+     - +0.075 (sign-off)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 1,298,904 (with tree and repair)

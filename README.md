@@ -9,15 +9,15 @@ SG13G2 at 140 MHz, with eight two-port 256x32 SRAMs, full scan and clock gating.
 base revision for the engineering run, and a metal-only respin for the production run that changes the gap rule
 of the cluster former and adds a sticky bit to `FIT_STATUS`. A derivative, `heze_cfu_dual`, carries two fit
 engines and the production function for one eight-strip cluster every 40 cycles, in an outline of its own
-(release 1.1). Its release 1.2, which cuts the clock and register power, is built but not yet signed off.
+(release 1.1). Its release 1.2 cuts the clock and register power and sizes the dispatcher's strip buffer so that
+clusters of every size come at the engine time divided by the engine count.
 
 ![Routed base layout, made by make routed-picture](runs/routed.png) ![Spare groups, used ones in red, made by make spare-map](runs/spare_map.png)
 
 ![Routed derivative, made by make dual-pictures](runs/dual_routed.png)
 
-Both revisions and the derivative's release 1.1 are signed off (the derivative with two project targets open,
-see Release 1.1). Release 1.2 of the derivative is not: its run R18 met the power, timing and clock targets
-but failed sign-off on the fanout of one clock net (see Release 1.2). Run R08 (`make signoff` from a clean checkout, record
+Both revisions and the derivative's releases 1.1 and 1.2 are signed off (release 1.1 with two project targets
+open, see Release 1.1). Run R08 (`make signoff` from a clean checkout, record
 `runs/r08_second_eco_round.rst`) built both, and `signoff run --release` on its layouts gives SIGNOFF PASS for
 each (release 1.0, below). The respin is frozen to the base as a metal-only change (no cell added,
 removed, resized or moved), proved equivalent to the patched RTL, and the layer comparison of the two GDS finds
@@ -74,43 +74,44 @@ renewed with `--record` on its layouts.
 `heze_cfu_dual`, configuration `signoff/heze_cfu_dual.toml` with the specification's limits
 `signoff/heze_cfu_dual.limits.toml`. Release 1.1's figures come from run R12, `make signoff-dual` from a clean
 checkout at commit ba9166b, brought to 5c3d5f1 for the ECO stage's extra sizing rounds (record
-`runs/r12_dual_signoff.rst`). R18 is `make signoff-dual` from a clean checkout at commit 43f180d, release 1.2's
-candidate, which failed sign-off on one clock net's fanout (record `runs/r18_dual_signoff.rst`). Its sign-off
-figures come from the `--record` run on its layout.
+`runs/r12_dual_signoff.rst`). Release 1.2's come from run R21, `make signoff-dual` from a clean checkout at
+commit 045b166 (record `runs/r21_dual_release.rst`), and its sign-off figures from the `--record` run on that
+layout.
 
-| target | specification | release 1.1 (R12) | R18 (43f180d, not signed off) |
+| target | specification | release 1.1 (R12) | release 1.2 (R21, 045b166) |
 | --- | --- | --- | --- |
-| clock network power | at most 22.8 mW (15% under R12), typical corner, the workload | 26.80 mW | 13.62 mW |
-| total power | at most 51.0 mW (8% under R12) | 55.41 mW | 38.05 mW |
-| energy per cluster | | 14.44 nJ (3,465 nJ over 240 cluster records) | 9.92 nJ (2,380 nJ) |
+| clock network power | at most 22.8 mW (15% under R12), typical corner, the workload | 26.80 mW | 13.96 mW |
+| total power | at most 51.0 mW (8% under R12) | 55.41 mW | 39.07 mW |
+| energy per cluster | | 14.44 nJ (3,465 nJ over 240 cluster records) | 10.18 nJ (2,443 nJ) |
 | throughput | one eight-strip cluster with two refits every 40 cycles, two engines | 33.86 cycles, 2 engines | 33.86 cycles, 2 engines |
+| throughput of long clusters | the engine time divided by the engine count | 34.04 cycles for 16 strips without rejection, one engine's 47 divided by 2 not met | 23.37 cycles in the bench's slot run; 23.50 for 16 strips, and every size from 1 to 16 at 1 to 3 engines at its bound (`make dual-pace`, the load bus limits 16 strips at three engines to 17.03) |
 | function | the production revision's, with two engines | bench 16 of 16 on the derivative's sources, with its own cases | bench 16 of 16; the probe also sees both engines blocked by a full queue in long stretches of `rec_ready` low (`make dual-probe`) |
-| cells | at most 108,000 | 47,003 logic cells at synthesis; 74,579 placed, 1,335,598 um2 | 46,649 logic cells with 23 more clock gates; 72,614 placed, 1,239,620 um2 |
-| core clock | 140 MHz at the slow corner, 0.21 ns uncertainty, 5% derate | setup slack +0.001 ns (sign-off); project margin +0.05 ns not met | setup slack +0.100 ns (sign-off); project margin met |
-| hold | 50 ps, slow and fast | +0.057 ns at the fast corner | +0.030 ns at the fast corner |
-| merge loop slack | at least 0.6 ns | 3.651 ns, routed | 3.013 ns, routed |
-| clock insertion | at most 2.7 ns at every corner | 2.689, 1.732, 1.195 ns (slow, typical, fast; own script) | 2.687, 1.706, 1.183 ns |
-| clock skew | at most 0.6 ns | 0.405, 0.271, 0.184 ns | 0.456, 0.292, 0.220 ns |
-| port registers | within 0.3 ns of the mean | within 0.119 ns (slow) | within 0.127 ns |
-| clock slew | at most 0.15 ns at the typical corner on every clock-tree pin | 0.152 ns on one pin of 17,491, not met | worst 0.116 ns at the typical corner (0.188 ns slow, 0.079 ns fast) |
-| clock fanout | at most 8 (the kit's Liberty) | met | one clock net with 14 loads, not met (sign-off's `electrical` check and the clock report) |
-| outline | 1.6:1, 52% starting utilization; frozen die, 3,180,000 to 3,182,000 um2 | 2256.00 x 1409.94 um, 1.6001, 0.5187 | the frozen die, 0.5173 starting utilization |
-| IR drop | at most 3% per rail | 0.096% | 0.081% |
-| spare cells | about 2% of cell area, every cell within 100 um | 181 groups, 1.97%, 86.8 um | 181 groups, 1.98%, 87.6 um (placed) |
-| scan | full scan, balanced chains | 8 of 1,146 or 1,147 on `clk`, 1 of 79 | 8 of 1,147 or 1,148 on `clk`, 1 of 79, shifted in simulation |
+| cells | at most 108,000 | 47,003 logic cells at synthesis; 74,579 placed, 1,335,598 um2 | 50,330 cells at synthesis (sign-off's count, R12: 49,536); 74,623 placed, 1,298,904 um2 |
+| core clock | 140 MHz at the slow corner, 0.21 ns uncertainty, 5% derate | setup slack +0.001 ns (sign-off); project margin +0.05 ns not met | setup slack +0.075 ns (sign-off); project margin met |
+| hold | 50 ps, slow and fast | +0.057 ns at the fast corner | +0.056 ns at the fast corner |
+| merge loop slack | at least 0.6 ns | 3.651 ns, routed | 3.766 ns, routed |
+| clock insertion | at most 2.7 ns at every corner | 2.689, 1.732, 1.195 ns (slow, typical, fast; own script) | 2.585, 1.654, 1.145 ns |
+| clock skew | at most 0.6 ns | 0.405, 0.271, 0.184 ns | 0.437, 0.293, 0.220 ns |
+| port registers | within 0.3 ns of the mean | within 0.119 ns (slow) | within 0.098 ns |
+| clock slew | at most 0.15 ns at the typical corner on every clock-tree pin | 0.152 ns on one pin of 17,491, not met | worst 0.147 ns at the typical corner (0.189 ns slow) |
+| clock fanout | at most 8 (the kit's Liberty) | met | met |
+| outline | 1.6:1, 52% starting utilization; frozen die, 3,180,000 to 3,182,000 um2 | 2256.00 x 1409.94 um, 1.6001, 0.5187 | the frozen die, 0.5275 starting utilization |
+| IR drop | at most 3% per rail | 0.096% | 0.084% (VSS, 1.01 mV) |
+| spare cells | about 2% of cell area, every cell within 100 um | 181 groups, 1.97%, 86.8 um | 181 groups, 1.91%, 86.4 um (placed) |
+| scan | full scan, balanced chains | 8 of 1,146 or 1,147 on `clk`, 1 of 79 | 8 of 1,215 or 1,216 on `clk`, 1 of 79, shifted in simulation |
 | four-state reset | no control output unknown after reset | passes | passes on the final netlist |
 | DRC, LVS, layers, pins | clean, as the base | clean, as specified | DRC no marker (density rules not run), LVS clean, as specified |
 
 Power at the typical corner on the workload (sign-off, mW). The macro figure rests on the SRAM's typical view as
 the timer reads it: it multiplies the duties of each port's memory, write and read enables as if independent,
-where the wrapper drives them from one signal. Counted by access, the macros draw about 2.1 mW in R12 and
-2.1 mW in R18 (plan, Clock and register power), so the macro figures are estimates.
+where the wrapper drives them from one signal. Counted by access, the macros draw about 2.1 mW in R12 and in
+R21 (plan, Clock and register power), so the macro figures are estimates.
 
 | | clock network | sequential | combinational | macros (estimate) | total |
 | --- | --- | --- | --- | --- | --- |
 | base, release 1.0 (R15) | 18.39 | 12.58 | 5.08 | 0.08 | 36.13 |
 | derivative, release 1.1 (R12) | 26.80 | 18.09 | 10.35 | 0.18 | 55.41 |
-| derivative, R18 | 13.62 | 14.31 | 9.94 | 0.18 | 38.05 |
+| derivative, release 1.2 (R21) | 13.96 | 14.83 | 10.10 | 0.18 | 39.07 |
 
 ## Release 1.0
 
@@ -144,19 +145,33 @@ for integration. Release 1.0 rebuilt from a clean checkout in run R10 with its f
 
 ## Release 1.2
 
-Release 1.2 is to carry the derivative with its clock and register power cut at the cause, release 1.0
-unchanged. It is not made yet. Its candidate, run R18 at commit 43f180d, met the power targets (clock network
-13.62 mW against 22.8, total 38.05 mW against 51.0), the setup and hold margins, the insertion, skew and
-clock-slew limits, but sign-off gives
+Release 1.2 carries the derivative with its clock and register power cut at the cause and its dispatcher's
+strip buffer sized for the engine count. Release 1.0 is unchanged. Release 1.2 is commit 7911907 with the
+derivative's layout of run R21, `make signoff-dual` from a clean checkout at commit 045b166 (record
+`runs/r21_dual_release.rst`). The commits after 045b166 up to 7911907 only empty `signoff/pending`, commit the
+rows of `runs/signoff.csv` and update documents and pictures. The `--record` run on R21's layout, which wrote the
+derivative's rows of `runs/signoff.csv`, gave
 
-    SIGNOFF FAIL heze_cfu_dual (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS heze_cfu_dual: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-in the `--record` run on its layout, on one clock net with 14 loads, which the early launch of the operand selects made. Commit 06eb1bc keeps the
-fanout limit in that step, and the next clean `make signoff-dual` is the release run. The changes are in the
-plan (Dual-engine derivative note, Clock and register power), with the breakdown of R12's power that chose them;
-record R13 has the trials at the tree, and records R14 and R18 the clean runs that did not close. Release 1.0
-rebuilt from clean checkouts beside them with R08's figures: run R15 at 1d250ca and run R17 at ef261bc, SIGNOFF
-PASS for both revisions and the layer comparison passing (record `runs/r15_release_rebuild.rst`).
+The sign-off inside `make signoff-dual` passed the same 28 checks and failed only on `record`, since the
+checkout still held release 1.1's rows, as in R12. `signoff run signoff/heze_cfu_dual.toml --release` at
+7911907 on R21's layout gave
+
+    SIGNOFF PASS heze_cfu_dual: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release run leaves out the kit's extra DRC rules for a design of over 10,000 cells. R21's two other
+sign-offs ran them without a marker.
+
+The power changes are in the plan (Dual-engine derivative note, Clock and register power), with the breakdown of
+R12's power that chose them, and the buffer's depth is derived in the derivative's cluster notes (section Strip
+buffer depth). Record R13 has the trials at the tree, records R14 and R18 the clean runs that did not close, and
+record R21 also the first placements of the deeper buffer (run R19). Its views are written by `make
+dual-handoff`, and `doc/integration.rst` (Dual-engine derivative) gives what changes for integration.
+Release 1.0 rebuilt from a clean checkout at commit 555b08d beside R21 on this machine (run R20, record
+`runs/r20_release_rebuild.rst`): SIGNOFF PASS for the base revision (29 passed, every figure equal to its
+committed row) with R08's figures. The respin's sign-off and the layer comparison of that run had not ended when
+release 1.2 was recorded.
 
 ## What is closed and what is open
 
@@ -171,19 +186,17 @@ plan and the plan's review, the fenced placement of its engines, the split centr
 sign-off, its hand-off views and integration notes. For release 1.2: the power breakdown of R12 by clock-network
 class, the plan's changes and their review (P1 to P9), the resized early trees, small balance stages ahead of the
 trees' drivers and gates, the centre groups in halves, the moved gates, the 23 new clock gates with their bench,
-mutant and equivalence runs, the copies and early launch of the operand selects, the frozen outline, and the
-stall case with its probe check.
+mutant and equivalence runs, the copies and early launch of the operand selects within the fanout limit, the
+frozen outline, the stall case with its probe check, the strip buffer of 40 entries (48 with three engines) with
+the bench's pace check of 16-strip clusters and `make dual-pace` for one to three engines, the copies of
+`strip_read`, and release 1.2 itself.
 
 Open:
 
-- Derivative, release 1.2: not signed off. R18's layout has one clock net with 14 loads
-  (`clknet_2_3_0_clock_tap_centre_middle_east_flops_net`), over the kit's fanout limit of 8, which fails
-  sign-off's `electrical` check and the project's clock report. The early launch now keeps the limit (06eb1bc,
-  judged at the tree only: 20 of 26 registers move). That change has not run through routing and sign-off, so the
-  setup margin that R18 reached (+0.100 ns) is not yet shown with it.
-- Derivative: the ECO stage made 25 resized roots of gated trees the strongest buffer in R18 (23 in R14), since
-  their routed wires came out longer than placement estimated; those trees then arrive earlier than their
+- Derivative: the ECO stage made 1 resized root of a tree the strongest buffer in R21 (25 in R18, 23 in R14),
+  since its routed wire came out longer than placement estimated; such a tree then arrives earlier than its
   padding assumed (review case P4).
+- Derivative: the worst clock-tree pin at the typical corner is 0.147 ns in R21, 0.003 ns under the limit.
 - Derivative: the macros' power is the timer's reading of the SRAM's typical view, about a tenth of what the
   accesses draw (plan, Clock and register power).
 - Derivative: the stall check of the probe needs three of the qualifying stretches of `dual_stall` and may fail on
@@ -213,13 +226,14 @@ The test command, which CI runs from a clean checkout (`.ci/run`):
 It checks that the generated cases are current and makes the patched copies, then runs three parts side by side:
 signoff's lock, design, bench, coverage and mutants checks and the design and bench checks of the respin on the
 patched RTL (`make eco-function`); the flow through placement with its checks (placement legality, constraints,
-floorplan and scan targets, timing), the checks that must fail on bad inputs, the early sign-off run on the
-placed database, the four-state reset simulation and the scan shift simulation; and the derivative's design and
-bench checks (`make dual-function`), its probe and the probe's bad input (`make dual-probe dual-probe-bad`), its
-pace check for one to three engines and its bad input (`make dual-pace dual-pace-bad`) and its early run on its
-synthesized netlist (`make dual-early`). It took 12 minutes (697 s) from a clean checkout with an empty HOME at commit 1d250ca
-beside two flow runs, and 15 minutes (917 s) at commit 43f180d beside runs R17 and R18. The probe's new stall run
-adds about 40 s to the derivative's part.
+floorplan and scan targets, timing), the checks that must fail on bad inputs, the early sign-off run on the placed
+database, the four-state reset simulation and the scan shift simulation; and the derivative's design and bench
+checks (`make dual-function`), its probe and the probe's bad input (`make dual-probe dual-probe-bad`), its pace
+check for one to three engines and its bad input (`make dual-pace dual-pace-bad`) and its early run on its
+synthesized netlist (`make dual-early`). At commit 555b08d it took 21 minutes (1,281 s) from a clean checkout with
+an empty HOME, beside runs R19 and R20, which held 12 of the machine's 15 cores. In the derivative's part the pace
+check took 6 minutes (377 s) and its bad input 3 minutes (164 s). At commit 43f180d it had taken 15 minutes (917
+s) beside two runs.
 
 The flow stages are also targets of their own: `make synth`, `make floorplan`, `make place`, then `make backend`
 (clock tree, global and detailed route, the ECO stage on the routed database, GDS, copied to
