@@ -56,7 +56,9 @@ Data flow
      - ``cfu_sram_2p_256x32``, ``cfu_clock_gate``, ``cfu_sync``, ``cfu_reset_sync``
      - the only modules that name kit cells
 
-``FIT_ENGINES`` (1 to 3) sets the number of fit engines. Throughput scales with it.
+``FIT_ENGINES`` sets the number of fit engines. Both revisions have one, and their strip buffer is sized for one.
+The derivative's sources take one to three engines, and there throughput scales with the count (Dual-engine
+derivative note).
 
 Hit writer
 ----------

@@ -161,7 +161,7 @@
  Data flow
  ---------
  
-@@ -91,18 +95,23 @@
+@@ -93,18 +97,23 @@
  Cluster former
  --------------
  
@@ -192,7 +192,7 @@
  
  Centroid
  --------
-@@ -148,8 +157,10 @@
+@@ -150,8 +159,10 @@
  fewer than two refits have been used. A rejection subtracts the strip's terms from the five sums and the engine
  fits again. After every fit, the last one included, the engine computes the worst \|rD\| and compares it with
  cut x D. When a fit ends with two refits used and the worst residual still above the cut, the engine raises
@@ -205,7 +205,7 @@
  
  D = 0 means that all remaining weight sits at one offset, as in a one-strip cluster or where every other strip
  has zero charge. Such a fit is flagged degenerate: the slope is 0, the intercept is taken from Sz / S0 (0 when S0
-@@ -485,17 +496,30 @@
+@@ -667,17 +678,30 @@
  cell area) with the farthest cell 94.6 um from a spare cell. The spare flops are clocked by ``clk`` and sit in
  their local scan chains.
  
