@@ -341,3 +341,12 @@ is standard cells without macros. A dash means the run did not reach that figure
      - 0
      - 0
      - 1,298,904 (with tree and repair)
+   * - release 1.0 at 496c4b8, both revisions signed off and compared
+     - R22
+     - GDS, sign-off
+     - +0.111 (sign-off, base and respin)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 966,390 (with tree and repair)

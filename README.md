@@ -168,10 +168,11 @@ R12's power that chose them, and the buffer's depth is derived in the derivative
 buffer depth). Record R13 has the trials at the tree, records R14 and R18 the clean runs that did not close, and
 record R21 also the first placements of the deeper buffer (run R19). Its views are written by `make
 dual-handoff`, and `doc/integration.rst` (Dual-engine derivative) gives what changes for integration.
-Release 1.0 rebuilt from a clean checkout at commit 555b08d beside R21 on this machine (run R20, record
-`runs/r20_release_rebuild.rst`): SIGNOFF PASS for the base revision (29 passed, every figure equal to its
-committed row) with R08's figures. The respin's sign-off and the layer comparison of that run had not ended when
-release 1.2 was recorded.
+Release 1.0 rebuilt whole from a clean checkout at commit 496c4b8 on this machine (run R22, `make signoff
+NUM_CORES=8`, about 3 h 50 min, record `runs/r22_release_rebuild.rst`): SIGNOFF PASS for the base revision (29
+passed) and the respin (30 passed), every figure equal to its committed row, with R08's figures; the layer
+comparison and the spare map passed and came out as committed. Run R20 at 555b08d had signed off the base alone
+(record `runs/r20_release_rebuild.rst`).
 
 ## What is closed and what is open
 
@@ -230,10 +231,10 @@ floorplan and scan targets, timing), the checks that must fail on bad inputs, th
 database, the four-state reset simulation and the scan shift simulation; and the derivative's design and bench
 checks (`make dual-function`), its probe and the probe's bad input (`make dual-probe dual-probe-bad`), its pace
 check for one to three engines and its bad input (`make dual-pace dual-pace-bad`) and its early run on its
-synthesized netlist (`make dual-early`). At commit 555b08d it took 21 minutes (1,281 s) from a clean checkout with
-an empty HOME, beside runs R19 and R20, which held 12 of the machine's 15 cores. In the derivative's part the pace
-check took 6 minutes (377 s) and its bad input 3 minutes (164 s). At commit 43f180d it had taken 15 minutes (917
-s) beside two runs.
+synthesized netlist (`make dual-early`). At commit 496c4b8 it took 23 minutes (1,385 s) from a clean checkout with
+an empty HOME, beside run R22 at 8 threads. At commit 555b08d it took 21 minutes (1,281 s) beside runs R19 and
+R20, which held 12 of the machine's 15 cores; in the derivative's part the pace check took 6 minutes (377 s) and
+its bad input 3 minutes (164 s).
 
 The flow stages are also targets of their own: `make synth`, `make floorplan`, `make place`, then `make backend`
 (clock tree, global and detailed route, the ECO stage on the routed database, GDS, copied to
