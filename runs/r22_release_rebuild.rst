@@ -1,5 +1,5 @@
 R22: release 1.0 rebuilt whole, both revisions
-=============================================
+==============================================
 
 Run R20 signed off the base revision on this machine, but its respin, layer comparison and spare map had not
 ended when it was recorded. R22 ran ``make signoff NUM_CORES=8`` in a fresh clone with an empty build folder at
